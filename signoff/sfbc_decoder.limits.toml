@@ -75,3 +75,10 @@ min = 1000
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 2295.36 x 1447.74 um = 3,323,084 um2 (core 2275.20 x 1425.06 um,
+# 1.6:1, 52% starting utilization); the band is narrower than one site column (695 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 3322900.0
+max = 3323300.0
