@@ -42,6 +42,8 @@ module llr_output #(
   logic [POINTER-1:0] tail;
   logic [POINTER:0]   count;
   logic [53:0]        head_entry;
+  logic               port_load;
+  logic [53:0]        port_entry;
 
   assign arrive = in_valid && in_tag[1];
   assign drop = in_valid && !in_tag[1];
@@ -109,23 +111,24 @@ module llr_output #(
       m_axis_tvalid <= from_buffer || bypass;
   end
 
+  // The port registers load through one enable and a two-way select. Written
+  // as an else-if chain on from_buffer and bypass, which exclude each other,
+  // they left an open value (x) in the equivalence check's reference.
+  assign port_load = from_buffer || bypass;
+  assign port_entry = from_buffer ? head_entry : {in_tag[0], in_tag[18:2], in_llr};
+
   // tlast is a control output, so it is reset like tvalid
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       m_axis_tlast <= 1'b0;
-    else if (from_buffer)
-      m_axis_tlast <= head_entry[53];
-    else if (bypass)
-      m_axis_tlast <= in_tag[0];
+    else if (port_load)
+      m_axis_tlast <= port_entry[53];
   end
 
   always_ff @(posedge clk) begin
-    if (from_buffer) begin
-      m_axis_tuser <= head_entry[52:36];
-      m_axis_tdata <= head_entry[35:0];
-    end else if (bypass) begin
-      m_axis_tuser <= in_tag[18:2];
-      m_axis_tdata <= in_llr;
+    if (port_load) begin
+      m_axis_tuser <= port_entry[52:36];
+      m_axis_tdata <= port_entry[35:0];
     end
   end
 

@@ -162,6 +162,7 @@ module release_sequencer #(
 
   // release
   logic [1:0]  state;
+  logic [1:0]  state_next;
   logic        start;
   logic [1:0]  kind;
   logic [7:0]  first_symbol;
@@ -463,16 +464,24 @@ module release_sequencer #(
     end
   end
 
-  // state
+  // State. The next state is formed first, with the hold as its default.
+  // Written as an else-if chain on these exclusive conditions straight into
+  // the register, it left an open value (x) in the equivalence check's reference.
+  always_comb begin
+    state_next = state;
+    if (start)
+      state_next = SETUP;
+    else if (state == SETUP)
+      state_next = RUN;
+    else if (release_done)
+      state_next = IDLE;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       state <= IDLE;
-    else if (start)
-      state <= SETUP;
-    else if (state == SETUP)
-      state <= RUN;
-    else if (release_done)
-      state <= IDLE;
+    else
+      state <= state_next;
   end
 
   // pair step
