@@ -18,8 +18,8 @@ KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 SRAM_LIBS := $(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
 
-.PHONY: all synth floorplan place cts route eco handoff picture congestion signoff drc-extra own-checks test-own-checks ci ci-flow model-check function equivalence image early check-floorplan test-check-floorplan \
-	test-ci-checks test-equivalence clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco handoff handoff-views worst-paths picture congestion signoff drc-extra own-checks test-own-checks ci ci-flow model-check function equivalence image early check-floorplan test-check-floorplan \
+	test-ci-checks test-equivalence test-open-value clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -166,8 +166,62 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 		|| { tail -20 $(BUILD)/logs/stream_gds.log; exit 1; }
 	@cat $(BUILD)/logs/stream_gds.log
 
-handoff: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
+handoff-views: $(HANDOFF_VIEWS)
+
+handoff: handoff-views check-views
 	@ls $(FINAL)
+
+# The views read back as a chip reads them: the abstract with the technology LEF, each Liberty view in a
+# boundary run against the flat timing of its corner, and the netlist linked, with its scan chains walked.
+# The netlist is linked in OpenSTA, whose log shows every link warning (tools/README.rst says why).
+VIEWS := build/views
+STA ?= sta
+LEF_VIEW_CHECK = $(PLACE_AND_ROUTE) flow/check_views_lef.tcl
+FLAT_VIEW_TIMING = $(PLACE_AND_ROUTE) flow/check_views_flat.tcl
+LIBERTY_VIEW_CHECK = $(PLACE_AND_ROUTE) flow/check_views_boundary.tcl
+NETLIST_VIEW_CHECK = $(STA) -no_splash -exit flow/check_views_netlist.tcl
+check-views test-views: export VIEW_OUT := $(VIEWS)
+check-views test-views: export VIEW_LIBERTY := $(KIT_LIB) $(SRAM_LIBS)
+
+.PHONY: check-views test-views
+check-views: $(FINAL)/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
+	@mkdir -p $(VIEWS)
+	@status=0; start=$$(date +%s); \
+	$(LEF_VIEW_CHECK) > $(VIEWS)/lef.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|abstract LEF check)" $(VIEWS)/lef.log || tail -5 $(VIEWS)/lef.log; \
+	for corner in $(VIEW_CORNERS); do \
+		if VIEW_CORNER=$$corner $(FLAT_VIEW_TIMING) > $(VIEWS)/flat_$$corner.log 2>&1; then \
+			VIEW_CORNER=$$corner $(LIBERTY_VIEW_CHECK) > $(VIEWS)/liberty_$$corner.log 2>&1 || status=1; \
+			grep -E "^(class|input|output|PASS|FAIL|  )" $(VIEWS)/liberty_$$corner.log || tail -5 $(VIEWS)/liberty_$$corner.log; \
+		else \
+			status=1; tail -5 $(VIEWS)/flat_$$corner.log; echo "flat timing $$corner failed"; \
+		fi; \
+	done; \
+	$(NETLIST_VIEW_CHECK) > $(VIEWS)/netlist.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|netlist check)" $(VIEWS)/netlist.log || tail -5 $(VIEWS)/netlist.log; \
+	echo "view checks: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Each view check must fail on its bad inputs, at the check that tests/cases/views/cases.txt names
+test-views: check-views
+	@$(PYTHON) tests/cases/views/make_cases.py --final $(FINAL) --chains $(BUILD)/scan_chains.txt --out $(VIEWS)/cases
+	@grep -v '^#' tests/cases/views/cases.txt | while IFS='|' read -r check setting expected; do \
+		check=$$(echo $$check); setting=$$(echo $$setting); expected=$$(echo $$expected); \
+		case $$check in \
+			lef) command="$(LEF_VIEW_CHECK)";; \
+			liberty) command="$(LIBERTY_VIEW_CHECK)";; \
+			netlist) command="$(NETLIST_VIEW_CHECK)";; \
+			*) echo "unknown check '$$check'"; exit 1;; \
+		esac; \
+		if output=$$(env $$setting $$command 2>&1); then \
+			echo "$$setting: the check passed a bad input"; exit 1; \
+		elif echo "$$output" | grep -q "^FAIL $$expected"; then \
+			echo "$$setting: $$(echo "$$output" | grep -m1 "^FAIL $$expected" | cut -c1-160)"; \
+		else \
+			echo "$$setting: failed, but not at '$$expected'"; echo "$$output" | tail -5; exit 1; \
+		fi; \
+	done
 
 # Routed layout as a picture
 $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/layout_image.tcl
@@ -176,6 +230,19 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/layout_image.tcl
 	@echo "wrote $@"
 
 picture: $(FINAL)/$(TOP).png
+
+# The README's picture: macros, halos, pins and straps over the dimmed cells, without the routes. It is drawn
+# at six times its width of 520 pixels and shrunk, because cells under a few pixels are not drawn.
+.PHONY: floorplan-picture
+FLOORPLAN_PICTURE_SCALE := 6
+$(FINAL)/$(TOP)_floorplan.png: $(FINAL)/$(TOP).def flow/floorplan_image.tcl flow/shrink_picture.py
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PPM=$(FINAL)/$(TOP)_floorplan.ppm \
+		IMAGE_WIDTH=$$((520 * $(FLOORPLAN_PICTURE_SCALE))) $(OPENROAD) -no_init -no_splash -exit flow/floorplan_image.tcl \
+		> $(BUILD)/logs/floorplan_image.log 2>&1 || { tail -5 $(BUILD)/logs/floorplan_image.log; exit 1; }
+	@$(PYTHON) flow/shrink_picture.py $(FINAL)/$(TOP)_floorplan.ppm $@ --factor $(FLOORPLAN_PICTURE_SCALE)
+	@rm $(FINAL)/$(TOP)_floorplan.ppm
+
+floorplan-picture: $(FINAL)/$(TOP)_floorplan.png
 
 # Congestion of the global routes as a picture, from openroad's own global router on the same cells
 $(BUILD)/8_congestion.png: $(BUILD)/8_global_route.odb flow/congestion_image.tcl
@@ -193,7 +260,7 @@ NORTH_PIN_CHECK = $(PYTHON) flow/check_floorplan.py --def $(FINAL)/$(TOP).def --
 UTILIZATION_CHECK = $(PYTHON) flow/core_utilization.py
 GDS_LAYER_CHECK = $(KLAYOUT_PYTHON) flow/check_gds_layers.py
 
-own-checks: handoff
+own-checks: handoff-views
 	@status=0; \
 	$(RECURSION_CHECK) > $(BUILD)/logs/recursion_slack.log 2>&1 || status=1; \
 	grep -E "^(loop|recursion)" $(BUILD)/logs/recursion_slack.log || tail -5 $(BUILD)/logs/recursion_slack.log; \
@@ -206,7 +273,7 @@ own-checks: handoff
 	if [ $$status -ne 0 ]; then echo "own checks: failed"; exit 1; fi; echo "own checks: all pass"
 
 # Each own check must fail on its bad input in tests/cases/
-test-own-checks: handoff
+test-own-checks: handoff-views
 	@status=0; \
 	if CHECK_DAMAGE=tests/cases/recursion/short_period.tcl $(RECURSION_CHECK) > $(BUILD)/logs/recursion_slack_test.log 2>&1; \
 		then echo "recursion slack: passed a bad input"; status=1; \
@@ -223,24 +290,53 @@ test-own-checks: handoff
 		then echo "TopMetal2: passed a bad input"; status=1; else echo "TopMetal2: failed as it must"; fi; \
 	exit $$status
 
+# Current density of the supply grid against the kit's limits, from the sign-off run's power-grid analysis
+.PHONY: current-density test-current-density
+CURRENT_DENSITY_CHECK = $(PYTHON) flow/check_current_density.py
+current-density:
+	@mkdir -p build/power_check
+	@status=0; $(CURRENT_DENSITY_CHECK) $(SIGNOFF_OUT)/ir $(addprefix --lef ,$(STREAM_LEFS)) \
+		> build/power_check/current_density.txt || status=1; \
+	cat build/power_check/current_density.txt; exit $$status
+
+# The check must print the line that tests/cases/current_density/cases.txt names for each case
+test-current-density:
+	@grep -v '^#' tests/cases/current_density/cases.txt | while IFS='|' read -r folder options expected; do \
+		folder=$$(echo $$folder); options=$$(echo $$options); expected=$$(echo $$expected); \
+		status=0; output=$$($(CURRENT_DENSITY_CHECK) tests/cases/current_density/$$folder $$options \
+			--def tests/cases/current_density/block.def --lef $(firstword $(STREAM_LEFS))) || status=$$?; \
+		line=$$(echo "$$output" | grep -m1 -F "$$expected"); \
+		case "$$expected" in PASS*) want=0;; *) want=1;; esac; \
+		if [ -z "$$line" ] || [ $$status -ne $$want ]; then \
+			echo "$$folder $$options: exit $$status, no line '$$expected'"; echo "$$output" | tail -3; exit 1; \
+		fi; \
+		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
+	done
+
 # Sign-off from a clean build: synthesis to GDS, the sign-off command over both modes, then the project's own
 # checks and simulations. Every part runs; any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) handoff
+	$(MAKE) handoff-views
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) test-own-checks || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) drc-extra || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for step in check-views test-views own-checks test-own-checks xcheck scan-sim current-density \
+		test-current-density worst-paths drc-extra; do \
+		$(MAKE) $$step || { status=1; echo "signoff: $$step failed"; }; \
+	done; \
 	exit $$status
 
+# Ten worst setup and hold endpoints of the sign-off run, with their path class
+worst-paths:
+	@$(PYTHON) flow/worst_endpoints.py --timing $(SIGNOFF_OUT)/timing/func > $(BUILD)/worst_endpoints.rst \
+		|| { cat $(BUILD)/worst_endpoints.rst; exit 1; }
+	@cat $(BUILD)/worst_endpoints.rst
+
 # The kit's DRC with its extra rules on the final GDS, which the whole run leaves out (about 40 minutes)
-drc-extra: handoff
+drc-extra: handoff-views
 	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_extra_drc
 
 # CI: synthesis through global placement and scan stitching, then the gate on constraints, macros and supplies
@@ -264,7 +360,7 @@ function:
 
 # CI: the function checks, then the flow to placement with its gates, the tests of those gates, the proof,
 # the early sign-off and the four-state check
-CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence early xcheck
+CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -292,6 +388,16 @@ test-equivalence: $(BUILD)/5_scan_stitch.odb
 	@status=0; $(EQUIVALENCE) $(EQUIV_TEST_DIR) $(TOP) $(THREADS) 600 $(BUILD)/synth/stages $(KIT_LIB) $(SRAM_LIBS) -- $(RTL) \
 		|| status=$$?; \
 	if [ $$status -eq 1 ]; then echo "the proof found the damage, as it must"; else echo "exit $$status: the damage was not found"; exit 1; fi
+
+# The proof must refuse RTL that leaves a value open
+OPEN_VALUE_DIR = $(realpath $(BUILD))/equivalence_open_value
+test-open-value: $(SYNTH_NETLIST)
+	@rm -rf $(BUILD)/equivalence_open_value && mkdir -p $(BUILD)/equivalence_open_value/in $(BUILD)/equivalence_open_value/stages
+	@status=0; $(EQUIVALENCE) $(OPEN_VALUE_DIR) open_value 1 60 $(OPEN_VALUE_DIR)/stages $(KIT_LIB) \
+		-- tests/cases/equivalence/open_value.sv > $(BUILD)/logs/equiv_open_value.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "leaves values open" $(BUILD)/logs/equiv_open_value.log; then \
+		echo "the open value was refused, as it must be: $$(grep -m1 '^x ' $(BUILD)/logs/equiv_open_value.log)"; \
+	else echo "exit $$status: the open value was not refused"; tail -5 $(BUILD)/logs/equiv_open_value.log; exit 1; fi
 
 # Placed layout as a picture (the place-and-route tool draws none)
 IMAGE := $(BUILD)/6_detail_place.png
