@@ -53,7 +53,9 @@
     "files": [
       "tb/sfbc_decoder_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -267,9 +267,10 @@ on the layout and failed on every bad input.
 
 ``make equivalence`` proves the stitched netlist equal to the RTL with scan
 enable held low and the scan outputs left out (20 s, equivalent).
-The RTL still reads some arrays past their end, so the proof lets those
-values be anything; ``make test-equivalence`` shows it failing on a netlist
-with one wrong tie cell. ``make early`` passed the sign-off's constraint checks
+Every value of the RTL is defined, so the proof runs with no don't-care
+value, and the script refuses RTL that leaves one open (``make
+test-open-value``). ``make test-equivalence`` shows the proof failing on a
+netlist with one wrong tie cell. ``make early`` passed the sign-off's constraint checks
 (lock, sdc, constrained, exceptions) on the placed DEF in both modes.
 
 Clock trees

@@ -165,7 +165,25 @@ A write takes effect at the ``axil_clk`` edge at which both its address and
 data have been accepted (they may be accepted in the same cycle or in either
 order). The write response follows in the next cycle. A read is answered
 with the register value at the edge that accepts its address, in the next
-cycle. The slave takes one write and one read at a time.
+cycle. The slave takes one write and one read at a time, and a write and a
+read go on side by side.
+
+Address bits 1:0 are not decoded, so an unaligned address reaches the
+register of its word. A write to 0x05, for example, writes ``CELL_ID`` with
+``wstrb`` applied to that register's bytes as given, and a read of 0x1F
+returns ``STATUS``.
+
+Once the slave has accepted a write address, ``awready`` stays low until the
+write response has been taken, and the same holds for ``wready`` once it has
+accepted write data. ``arready`` stays low from the edge that accepts a read
+address until the read data has been taken. A second request presented
+earlier waits with its valid high and is accepted at the first edge after
+that handshake. With ``bready`` and ``rready`` held high, a write and a
+read can each complete every second cycle.
+
+If ``axil_rst_n`` is first seen high at ``axil_clk`` edge 0, ``awready``,
+``wready`` and ``arready`` rise after edge 2, and the first request is
+accepted at edge 3 (specification, section "Resets").
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~~
@@ -174,6 +192,7 @@ Where requests meet
 Case                                                      Outcome
 ========================================================= ================================================
 Write and read of one register accepted at the same edge  The read returns the value from before the write
+Read accepted at the edge after a write took effect       The read returns the written value
 Write of ``COMMIT`` at the edge that accepts symbol 0,     The copy takes the committed set from before the
 subcarrier 0                                               commit. The commit counts from the next subframe.
 Write of a holding register at that edge                   No effect on the copy, which reads the committed
@@ -207,5 +226,7 @@ while the functional inputs are idle. From then on, every cycle with
 A read strobe sampled at rising edge *t* of ``clk`` gives its data on
 ``bist_dout`` from edge *t* + 3 until the next read's data replaces it. A
 write and read strobe together write the word and return the new contents.
-Select code 7 accesses nothing. When BIST access ends, ``bist_dout`` returns
-to 0.
+Select code 7 accesses nothing: a write with it changes no macro, and a read
+with it returns 0 on ``bist_dout`` at edge *t* + 3. Every word of every
+macro can be written and read back (addresses 0 to 511, grids in bits 31:0).
+When BIST access ends, ``bist_dout`` returns to 0.

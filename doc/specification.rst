@@ -415,6 +415,25 @@ so that a pulse between the domains is cleared on both sides. Memory
 contents are not cleared. After ``rst_n`` the design never reads a grid or
 buffer word that was not written since.
 
+A reset held longer than its minimum has the same effect, and the ports of
+its domain stay not ready for as long as it is applied. If the reset port
+is first seen high at edge 0 of its clock, the synchronizer releases the
+domain after edge 1 and the ready outputs rise after edge 2. A transfer
+presented in the first cycle after a reset ends therefore waits with its
+valid high and is accepted at edge 3. It is then taken normally. A stream beat taken that way
+is discarded unless it is symbol 0, subcarrier 0 of a subframe (section
+"Input sequence").
+
+Both resets may be applied together, in either order and with any overlap,
+also while a commit or the settings copy at symbol 0 is under way. The block
+then comes out exactly as after power-up: every register at its reset
+value, the committed set at its reset values (Interface, section
+"Registers"), and the input discarding. The settings
+copy at symbol 0 takes the committed set as it stands at one ``clk`` edge,
+so it is always a whole set: the set from before a commit, the set after
+it, or the reset values. A commit whose write completed before the register
+reset reached the register file is lost with the rest of that set.
+
 Modes
 -----
 

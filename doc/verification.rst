@@ -138,7 +138,8 @@ Run                            What it checks                                   
                                and by reset values. Then ``test_mode`` goes to 1 for the rest of
                                the run and both resets come once more in mid-traffic, where the
                                synchronizers are bypassed (reset windows). The stream that
-                               starts at symbol 80 then comes out bit-exact.
+                               starts at symbol 80 then comes out bit-exact. Then both resets
+                               together and the long resets, below.
 ``registers``                  Reset values, all ones and zeros, 30 random byte-strobe writes    Registers, Access
                                with address or data first, all 16 strobe patterns on each        timing, Where
                                holding register (each writing the complement of the value        requests meet
@@ -149,14 +150,15 @@ Run                            What it checks                                   
                                ``axil_clk`` edges after the break beat find the edge that sets
                                it, and a clear at each of those distances must leave it set
                                exactly where the read did not yet see it, for break beats on and
-                               between ``axil_clk`` edges. No element may appear.
+                               between ``axil_clk`` edges. No element may appear. Then the
+                               register port model, below.
 ``bist``                       With the core in reset, writes and reads of every macro at        BIST access, DR-6
                                address 0, at each single-bit address, at 505 and 511, masked
                                writes, a write and read together, select 7, and read data from
                                edge *t* + 3 held to the next read. Then traffic with random
                                BIST requests on words 505 and 511, bit-exact with
                                ``bist_dout`` at 0, and after it those words read back
-                               unchanged.
+                               unchanged. Then the BIST sweep, below.
 ``commit_edge``                Settings differ in every subframe. The second row's commit is     Settings, Where
                                taken at the same edge as the first symbol 0, the third row's in  requests meet, DR-1
                                the cycle after the second symbol 0, and the fourth row's in the
@@ -243,6 +245,63 @@ being synchronized.
 DR-7, DR-8 and DR-10 concern clock-tree balance, hold repair and the power
 grid, which the routed runs and the sign-off checks cover, not the testbench.
 
+Both resets together and long resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second part of ``reset_both`` applies both resets at their minimum
+lengths around each transfer between the clocks, in 27 trials per transfer.
+``rst_n`` is first sampled low from six ``clk`` edges before the transfer
+edge to two after it, and ``axil_rst_n`` is driven low one ``clk`` cycle
+before ``rst_n``, with it, or one cycle after. The transfers are the
+``COMMIT`` write (with symbol 0 at its edge or the next), the ``BREAK`` set
+and clear, and the symbol-0 settings copy on and between ``axil_clk`` edges.
+The memories start random, the registers get random words with partial
+strobes and a commit before each trial, and the previous stream is still
+releasing when the resets come. Both ports must be not ready throughout.
+The first beat and the first register access after the resets must be taken
+at edge 3 (specification, section "Resets"), and a request in flight at its
+own edge or at edge 3. Then ``STATUS`` must read 0x2, every register its
+reset value, and 300 elements must match the reset set bit for bit; the
+last stream is checked whole. In ``COMMIT`` trials the stream waits for the
+write, so a commit that lands after the register reset shows in the traffic.
+
+The third part holds each reset alone for three times its minimum in
+traffic. During ``rst_n`` the register file commits the next set and reads
+``STATUS`` as 0, and during ``axil_rst_n`` the beats go on and the stream
+stays bit-exact. The ports are not ready throughout, and a beat, or a write
+and a read, presented in the first cycle after must be taken at edge 3 and
+then normally. The same follows with each reset alone at its minimum.
+
+Register port and BIST sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second part of ``registers`` runs a model of the register port beside
+the monitor, with the core idle. At every ``axil_clk`` edge it checks that
+the readies stay low while a request of their channel is held, that a
+request offered to an idle channel is taken at once, that ``bvalid`` and
+``rvalid`` are high from the cycle after the write or read until taken, and
+that every read returns the register as it stood at its accepting edge. The
+run writes every register at each byte offset with all 16 strobe patterns,
+reads all 256 byte addresses, clears ``BREAK`` through 0x1D to 0x1F only by
+byte 0, and sends address and data up to five cycles apart in either order
+with reads just before, at and after the write. It offers second and third
+writes and reads while the first waits, with ``bready`` and ``rready`` low
+for up to three edges, writes and reads one word at the same and at the
+next edge, sends 16 writes and 16 reads back to back (each completing every
+second cycle), and ends with 500 random transfers.
+
+The second part of ``bist`` writes every word of all seven macros whole,
+then with random masks from the top address down, with a select 7 write at
+each address, and reads everything back, with a select 7 read giving 0 at
+*t* + 3 after every fourth read. Each word then gets a masked write
+followed by a read in the next cycle, or both in one cycle. Access ends once
+through ``bist_en`` and once through ``rst_n``, and ``bist_dout`` must read
+0 after each. Strobes sent with the core running change nothing.
+
+The testbench has at most twelve runs, so these parts follow the first part
+of their run in the same simulation, with the testbench's state cleared and
+the ports idle in between.
+
 Figures
 -------
 
@@ -273,14 +332,14 @@ Not covered
   chains exist only after layout, and ``test_mode`` is 1 only for the reset
   bypass in ``reset_both``. The scan shift simulation below covers shift
   mode on the stitched netlist.
-- Both resets together around a transfer between the clocks, and resets
-  longer than their minimum there. The reset sweep asserts each reset alone
-  for exactly its minimum length. Both together are placed in mid-traffic
-  only.
-- Unaligned register addresses, a second write or read sent before the
-  first has finished, and ``bist_dout`` after a read with select 7.
-- BIST reads of all 512 words of each macro (the random fills write them all
-  but do not read them back).
+- A random flip-flop state at each reset trial. The testbench cannot reach
+  inside the design, so the state at a reset is the traffic state plus
+  random output back-pressure, and the memories are filled at random once
+  per run, not per trial.
+- The effect of an unaligned ``COMMIT`` (0x19 to 0x1B) on the stream. The
+  register port model writes those addresses with the core idle.
+- The exactness checks of ``bvalid`` and ``rvalid`` in the register port
+  model were not seen to fail on a fault of their own.
 - Timing. The runs are zero-delay RTL with the kit's functional SRAM model.
 
 Checks seen to fail
@@ -323,6 +382,18 @@ Expected symbol index taken from a beat that waits at the head  ``breaks``      
 Gold generator of the design before its fix for a start right   ``breaks``       design assertion (pilot walked
 after a symbol's last pilot                                                      before its sequence) in
                                                                                  ``cut_reference``
+Committed modulation and allocation cleared by the first reset  ``reset_both``   element compare after a commit
+only                                                                             taken before both resets
+``COMMIT`` copying modulation and allocation from shadow         ``reset_both``   element compare after a commit
+registers that no reset clears                                                   taken at edge 3
+Register reset synchronizer with one stage                       ``reset_both``   reset window, acceptance edge
+Unaligned reads returning 0                                      ``registers``    register port model, read value
+Unaligned write ignored                                          ``registers``    register port model, read value
+``s_axil_arready`` high while read data waits                    ``registers``    register port model, ready
+``s_axil_wready`` high while write data is held                  ``registers``    register port model, ready
+Write data held from an earlier cycle not used                   ``registers``    register port model, read value
+BIST read with select 7 returning bank 2                         ``bist``         BIST sweep, select 7 read
+BIST word 300 written inverted                                   ``bist``         BIST sweep, read-back
 =============================================================== ================ ===============================
 
 The two faults of the reset sweep were run in copies of the design in the

@@ -36,7 +36,7 @@ module sfbc_decoder_tb;
   } row_mode_t;
 
   typedef enum int {ExpectNone, ExpectExact, ExpectPrefix} expect_mode_t;
-  typedef enum int {OutReady, OutRandom} out_mode_t;
+  typedef enum int {OutReady, OutRandom, OutSteady} out_mode_t;
 
   // ports
   logic        clk;
@@ -351,8 +351,9 @@ module sfbc_decoder_tb;
   // Monitor
   //--------------------------------------------------------------------
 
+  // Address bits 1:0 are not decoded
   function automatic logic [32:0] register_value(logic [7:0] address);
-    case (address)
+    case ({address[7:2], 2'b00})
       AddrId:     return {1'b1, IdValue};
       AddrCellId: return {1'b1, 23'b0, reg_cell_id};
       AddrCoeff:  return {1'b1, 26'b0, reg_coeff};
@@ -376,7 +377,7 @@ module sfbc_decoder_tb;
 
   task automatic apply_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
     logic [31:0] value;
-    case (address)
+    case ({address[7:2], 2'b00})
       AddrCellId: begin
         value = merge({23'b0, reg_cell_id}, data, strobe);
         reg_cell_id = value[8:0];
@@ -671,6 +672,8 @@ module sfbc_decoder_tb;
       m_axis_tready = 1'b0;
     end else if (out_mode == OutReady) begin
       m_axis_tready = 1'b1;
+    end else if (out_mode == OutSteady) begin
+      m_axis_tready = random_range(0, 99) < out_ready_pct;
     end else begin
       if (release_serial != stall_seen_serial) begin
         stall_seen_serial = release_serial;
@@ -966,10 +969,12 @@ module sfbc_decoder_tb;
   //--------------------------------------------------------------------
 
   task automatic write_holding(input int i);
-    logic [151:0] row;
+    write_row(rows[i]);
+  endtask
+
+  task automatic write_row(input logic [151:0] row);
     int address_delay;
     int data_delay;
-    row = rows[i];
     address_delay = 0;
     data_delay = 0;
     if (rows_lags) begin
@@ -1242,7 +1247,7 @@ module sfbc_decoder_tb;
   endtask
 
   task automatic run_workload();
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     start_up(1'b0);
     traffic("workload", RowEarly, RowLate, RowLate);
     if (figure_cycles > 0)
@@ -1254,7 +1259,7 @@ module sfbc_decoder_tb;
   endtask
 
   task automatic run_backpressure();
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     start_up(1'b1);
     out_mode = OutRandom;
     out_ready_pct = 70;
@@ -1268,7 +1273,7 @@ module sfbc_decoder_tb;
   endtask
 
   task automatic run_settings();
-    cycle_limit = 50000;
+    cycle_limit = cycle + 50000;
     start_up(1'b1);
     in_gap_pct = 10;
     rows_lags = 1'b1;
@@ -1279,7 +1284,7 @@ module sfbc_decoder_tb;
   endtask
 
   task automatic run_fullscale();
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     start_up(1'b0);
     in_scramble = 1'b1;
     rows_strict = 1'b1;
@@ -1287,7 +1292,7 @@ module sfbc_decoder_tb;
   endtask
 
   task automatic run_breaks();
-    cycle_limit = 70000;
+    cycle_limit = cycle + 70000;
     start_up(1'b1);
     load_case("breaks", 0);
     begin_phase(ExpectExact);
@@ -1390,7 +1395,7 @@ module sfbc_decoder_tb;
     longint first_edge;
     int reset_beat;
     int elements_before;
-    cycle_limit = 50000;
+    cycle_limit = cycle + 50000;
     start_up(1'b1);
 
     // Beats 0, 1 and 5 of the workload ahead of it set BREAK, and the
@@ -1440,7 +1445,7 @@ module sfbc_decoder_tb;
   task automatic run_reset_axil();
     int reset_beat;
     longint first_edge;
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     start_up(1'b0);
     load_case("commit_edge", 0);
     begin_phase(ExpectExact);
@@ -1782,7 +1787,7 @@ module sfbc_decoder_tb;
   endtask
 
   task automatic run_reset_both();
-    cycle_limit = 200000;
+    cycle_limit = cycle + 200000;
     start_up(1'b1);
     reset_sweep();
     load_case("backpressure", 0);
@@ -1801,6 +1806,494 @@ module sfbc_decoder_tb;
     reset_both_in_traffic(random32() % 2 == 0, 2400, 600, "reset_tail", ExpectExact);
     wait_stream_done(4000);
     check_rows(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------
+  // Both resets together, long resets, first access after a reset
+  //--------------------------------------------------------------------
+
+  typedef enum int {CommitCrossing, SettingsCopy, BreakSetClear} crossing_t;
+
+  localparam int TogetherElements = 300;
+
+  // per crossing: transfer beat taken, refused; write taken before the
+  // register reset acted, taken after it
+  bit together_seen [3][4];
+  int together_zero;
+
+  // row 0 of a case's settings, read without loading the case
+  task automatic read_case_row(input string name, output logic [151:0] row);
+    logic [151:0] table_rows [MaxRows];
+    for (int i = 0; i < MaxRows; i++) table_rows[i] = {120'h0, 32'hffff_ffff};
+    $readmemh({"tests/cases/", name, "/settings.hex"}, table_rows);
+    row = table_rows[0];
+    if (row[31:25] != 7'b0) fail($sformatf("case %s: settings.hex row 0 missing or malformed", name));
+  endtask
+
+  // random words in every holding register, some through partial strobes
+  task automatic random_holding(input bit whole);
+    logic [7:0] holding [5];
+    holding = '{AddrCellId, AddrCoeff, AddrModLo, AddrModHi, AddrAlloc};
+    foreach (holding[i])
+      axil_write(holding[i], random32(), whole ? 4'hf : 4'(random_range(1, 15)), random_range(0, 1),
+                 random_range(0, 1));
+  endtask
+
+  // A write and a read of one holding register presented together at this
+  // tick, while the register file comes out of reset. Both must be taken at
+  // accept_edge, the read with the value from before the write, and each
+  // answered in the next cycle.
+  task automatic first_access(input longint accept_edge, input string where);
+    logic [7:0] holding [5];
+    logic [7:0] address;
+    longint write_taken;
+    longint read_taken;
+    int reads;
+    holding = '{AddrCellId, AddrCoeff, AddrModLo, AddrModHi, AddrAlloc};
+    wait_write_idle();
+    while (read_busy) tick();
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    reads = r_count;
+    address = holding[random_range(0, 4)];
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wdata = random32();
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    write_taken = -1;
+    read_taken = -1;
+    while (write_taken < 0 || read_taken < 0) begin
+      tick();
+      if (axil_edge) begin
+        if (aw_taken_cycle == cycle) s_axil_awvalid = 1'b0;
+        if (w_taken_cycle == cycle) s_axil_wvalid = 1'b0;
+        if (ar_taken_cycle == cycle) s_axil_arvalid = 1'b0;
+        if (write_taken < 0 && !s_axil_awvalid && !s_axil_wvalid) begin
+          write_taken = cycle;
+          if (!s_axil_bvalid) fail($sformatf("%s: no write response in the cycle after the write", where));
+        end
+        if (read_taken < 0 && !s_axil_arvalid) begin
+          read_taken = cycle;
+          if (!s_axil_rvalid) fail($sformatf("%s: no read data in the cycle after the read", where));
+        end
+      end
+      if (cycle > accept_edge + 20) begin
+        fail($sformatf("%s: write and read presented in the first cycle never taken", where));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (4) tick();
+    if (write_taken != accept_edge || read_taken != accept_edge)
+      fail($sformatf("%s: write taken at edge %0d, read at edge %0d, expected both at edge %0d", where,
+                     write_taken, read_taken, accept_edge));
+    if (r_count != reads + 1 || b_count != write_count)
+      fail($sformatf("%s: %0d read and %0d write responses missing", where, reads + 1 - r_count,
+                     write_count - b_count));
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    axil_check(address);
+  endtask
+
+  // With the check stream past its symbol 0: STATUS and the registers after
+  // both resets, then random holding words committed as the old set and the
+  // new set written for the next crossing. Returns once every beat of the
+  // stream is in and its first elements have left.
+  task automatic together_settle(input crossing_t next);
+    wait_beats(together_zero + 24);
+    read_status(32'h2, "after both resets");
+    check_all_registers();
+    random_holding(1'b0);
+    axil_write(AddrCommit, 32'h1);
+    random_holding(1'b1);
+    if (next == SettingsCopy) axil_write(AddrCommit, 32'h1);
+    wait_beats(stimulus_count);
+    wait_elements(TogetherElements);
+  endtask
+
+  // Both resets at their minimum lengths around one transfer between the
+  // clocks, at transfer edge E: a COMMIT write at E with symbol 0 taken at E
+  // or E + 1, symbol 0 alone at E, or a BREAK clear at E with the break beat
+  // taken two or three edges before. rst_n is first sampled low at E + offset
+  // for 4 clk edges, and axil_rst_n is driven low lag clk cycles after it
+  // for 2 axil_clk edges. The block must come out as after power-up.
+  //
+  // After a COMMIT crossing the check stream waits until the COMMIT write has
+  // been taken, so that its symbol 0 copies whatever a COMMIT taken after the
+  // register reset left. Its refused symbol 0 is therefore withdrawn, as by
+  // a master reset with the block, and not left waiting.
+  task automatic together_trial(input crossing_t crossing, input int offset, input int lag, input bit on_axil);
+    logic [7:0]  holding [5];
+    logic [7:0]  first_address;
+    longint transfer_edge;
+    longint beat_edge;
+    longint write_edge;
+    longint write_due;
+    longint core_edge;
+    longint drop_edge;
+    longint register_edge;
+    longint write_taken;
+    longint first_write_taken;
+    longint read_taken;
+    longint stream_edge;
+    longint first_due;
+    int     discards;
+    int     first_after;
+    bit     beat_offered;
+    bit     beat_taken;
+    bit     stream_open;
+    bit     write_open;
+    bit     first_write;
+    string  place;
+    string  beat_outcome;
+    holding = '{AddrCellId, AddrCoeff, AddrModLo, AddrModHi, AddrAlloc};
+    together_settle(crossing);
+
+    // Next check stream: the transfer beat, beats to be discarded, then
+    // sweep_reset. The output of the running one is still checked.
+    discards = random_range(0, 3);
+    load_case("sweep_reset", 1 + discards);
+    together_zero = 1 + discards;
+    for (int i = 1; i <= discards; i++)
+      stimulus[i] = random_range(0, 3) == 0 ? make_beat(140, 0)
+                                            : stimulus[together_zero + random_range(1, 1499)];
+    stimulus[0] = crossing == BreakSetClear ? stimulus[together_zero + random_range(1, 1499)]
+                                            : stimulus[together_zero];
+    in_limit = 0;
+    in_accepted = 0;
+    for (int i = 0; i < stimulus_count; i++) beat_cycle[i] = -1;
+
+    // plan the edges
+    while (!(sample_s_ready && !sample_s_valid && !write_busy && !read_busy)) tick();
+    transfer_edge = cycle + 10;
+    if ((transfer_edge % 2 == 0) != (crossing != SettingsCopy || on_axil)) transfer_edge++;
+    write_edge = -1;
+    case (crossing)
+      CommitCrossing: begin
+        write_edge = transfer_edge;
+        beat_edge = transfer_edge + (offset == -6 ? 0 : random_range(0, 1));
+      end
+      SettingsCopy: beat_edge = transfer_edge;
+      default: begin
+        write_edge = transfer_edge;
+        beat_edge = transfer_edge - random_range(2, 3);
+      end
+    endcase
+    core_edge = transfer_edge + offset;
+    drop_edge = core_edge + lag;
+    register_edge = drop_edge % 2 == 0 ? drop_edge : drop_edge + 1;
+
+    beat_offered = 1'b0;
+    beat_taken = 1'b0;
+    stream_open = 1'b0;
+    write_open = 1'b0;
+    first_write = 1'b0;
+    first_after = -1;
+    stream_edge = core_edge + 4;
+    write_taken = -1;
+    first_write_taken = -1;
+    read_taken = -1;
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    forever begin
+      // inputs for the next edge
+      if (cycle + 1 == core_edge) begin
+        rst_n = 1'b0;
+        core_window_from = core_edge + 2;
+        core_window_to = core_edge + 6;
+      end
+      if (cycle + 1 == drop_edge) begin
+        axil_rst_n = 1'b0;
+        axil_window_from = register_edge + 4;
+        axil_window_to = register_edge + 8;
+      end
+      if (cycle + 1 == beat_edge) begin
+        beat_offered = 1'b1;
+        in_limit = stream_open ? stimulus_count : 1;
+      end
+      if (cycle + 1 == write_edge) begin
+        write_open = 1'b1;
+        s_axil_awaddr = crossing == CommitCrossing ? AddrCommit : AddrStatus;
+        s_axil_wdata = 32'h1;
+        s_axil_wstrb = 4'hf;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      if (cycle == register_edge + 2) reset_register_model();
+
+      // The check stream is presented in the first clk cycle after rst_n
+      // rises, and the old stream's output has been cleared by then.
+      if (cycle + 1 == core_edge + 4) begin
+        rst_n = 1'b1;
+        stream_open = crossing != CommitCrossing;
+        if (stream_open && beat_offered) in_limit = stimulus_count;
+        out_count = 0;
+        expect_mode = ExpectPrefix;
+        release_open = 1'b0;
+      end
+      if (crossing == CommitCrossing && !stream_open && cycle + 1 >= core_edge + 4 && write_taken >= 0
+          && cycle >= beat_edge && !in_flush) begin
+        stream_open = 1'b1;
+        stream_edge = cycle + 1;
+        in_limit = stimulus_count;
+      end
+
+      // a read, and a write unless the transfer's own write still waits,
+      // presented in the first axil_clk cycle after axil_rst_n rises
+      if (cycle + 1 == register_edge + 4) begin
+        axil_rst_n = 1'b1;
+        first_address = holding[random_range(0, 4)];
+        s_axil_araddr = first_address;
+        s_axil_arvalid = 1'b1;
+        if (write_edge < 0 || write_taken >= 0) begin
+          first_write = 1'b1;
+          write_open = 1'b1;
+          s_axil_awaddr = first_address;
+          s_axil_wdata = random32();
+          s_axil_wstrb = 4'hf;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+        end
+      end
+      tick();
+
+      // A symbol 0 not taken before the reset opens the check stream itself.
+      if (cycle == beat_edge) begin
+        beat_taken = beat_cycle[0] == beat_edge && beat_edge <= core_edge + 1;
+        first_after = beat_taken ? 1 : 0;
+        if ((beat_cycle[0] == beat_edge) != (beat_edge <= core_edge + 1 || beat_edge >= core_edge + 7))
+          fail($sformatf("transfer beat at edge %0d %s with rst_n first low at edge %0d", beat_edge,
+                         beat_cycle[0] == beat_edge ? "taken" : "refused", core_edge));
+        if (!beat_taken && crossing == CommitCrossing) begin
+          in_flush = 1'b1;
+          in_limit = 0;
+          in_accepted = 1;
+          first_after = 1;
+        end else if (!beat_taken && crossing == SettingsCopy) begin
+          load_case("sweep_reset", 0);
+          together_zero = 0;
+          if (stream_open) in_limit = stimulus_count;
+        end
+      end
+      if (axil_edge) begin
+        if (aw_taken_cycle == cycle) s_axil_awvalid = 1'b0;
+        if (w_taken_cycle == cycle) s_axil_wvalid = 1'b0;
+        if (ar_taken_cycle == cycle && s_axil_arvalid) begin
+          s_axil_arvalid = 1'b0;
+          read_taken = cycle;
+        end
+        if (write_open && !s_axil_awvalid && !s_axil_wvalid) begin
+          write_open = 1'b0;
+          if (write_edge >= 0 && write_taken < 0) write_taken = cycle;
+          else first_write_taken = cycle;
+        end
+      end
+      if (first_after >= 0 && stream_open && !write_open && !s_axil_arvalid && cycle >= stream_edge + 4
+          && cycle >= core_edge + 8 && cycle >= register_edge + 12)
+        break;
+      if (cycle > transfer_edge + 60) begin
+        fail($sformatf("requests around the resets at edges %0d and %0d never taken", core_edge, register_edge));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (4) tick();
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+
+    // Acceptance edges: edge 3 after the reset is first seen high at edge 0,
+    // and a request accepted up to the edge at which the register reset
+    // acts is taken there.
+    first_due = stream_edge > core_edge + 7 ? stream_edge : core_edge + 7;
+    if (first_after >= 0 && beat_cycle[first_after] != first_due)
+      fail($sformatf("first beat after rst_n, presented for edge %0d, taken at edge %0d, expected edge %0d",
+                     stream_edge, beat_cycle[first_after], first_due));
+    if (read_taken != register_edge + 10)
+      fail($sformatf("read presented in the first cycle after axil_rst_n taken at edge %0d, expected %0d",
+                     read_taken, register_edge + 10));
+    if (r_count != 1 || b_count != write_count) fail("responses missing after axil_rst_n");
+    if (first_write && first_write_taken != register_edge + 10)
+      fail($sformatf("write presented in the first cycle after axil_rst_n taken at edge %0d, expected %0d",
+                     first_write_taken, register_edge + 10));
+    if (write_edge >= 0) begin
+      if (write_edge <= register_edge + 2) write_due = write_edge;
+      else if (write_edge >= register_edge + 10) write_due = write_edge;
+      else write_due = register_edge + 10;
+      if (write_taken != write_due)
+        fail($sformatf("%s write offered for edge %0d taken at edge %0d, expected %0d", crossing.name(),
+                       write_edge, write_taken, write_due));
+      together_seen[crossing][write_taken <= register_edge + 2 ? 2 : 3] = 1'b1;
+    end
+    together_seen[crossing][beat_taken ? 0 : 1] = 1'b1;
+    place = transfer_edge % 2 == 0 ? "axil_clk edge" : "between axil_clk edges";
+    if (beat_taken) beat_outcome = "taken";
+    else if (beat_cycle[0] == beat_edge) beat_outcome = "taken after the reset";
+    else beat_outcome = "refused";
+    $display("together: %s at edge %0d (%s), beat at edge %0d %s, rst_n from edge %0d, axil_rst_n from edge %0d%s",
+             crossing.name(), transfer_edge, place, beat_edge, beat_outcome, core_edge, register_edge,
+             write_edge >= 0 ? $sformatf(", write taken at edge %0d", write_taken) : "");
+  endtask
+
+  // Sweeps the COMMIT write, the BREAK set and clear, and the symbol 0 copy
+  // on and between axil_clk edges: rst_n from six
+  // edges before the transfer to two after it, axil_rst_n one clk cycle
+  // before rst_n, with it, or one after.
+  task automatic run_reset_together();
+    crossing_t crossing;
+    cycle_limit = cycle + 320000;
+    start_up(1'b1);
+    out_mode = OutSteady;
+    out_ready_pct = 85;
+    in_scramble = 1'b1;
+    load_case("sweep_reset", 0);
+    begin_phase(ExpectPrefix);
+    in_limit = stimulus_count;
+    together_zero = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      crossing = pass == 0 ? CommitCrossing : pass == 1 ? BreakSetClear : SettingsCopy;
+      for (int offset = -6; offset <= 2; offset++)
+        for (int lag = -1; lag <= 1; lag++) together_trial(crossing, offset, lag, pass != 1 && pass != 3);
+    end
+
+    // the last check stream to its end
+    wait_beats(together_zero + 24);
+    read_status(32'h2, "after the last trial");
+    check_all_registers();
+    expect_mode = ExpectExact;
+    wait_stream_done(4000);
+
+    // the sweep must have crossed each reset's acting edge
+    for (int c = 0; c < 3; c++) begin
+      crossing = crossing_t'(c);
+      if (!(together_seen[c][0] && together_seen[c][1]))
+        fail($sformatf("%s: transfer beat never both taken and refused", crossing.name()));
+      if (crossing != SettingsCopy && !(together_seen[c][2] && together_seen[c][3]))
+        fail($sformatf("%s: write never both taken before the register reset and after it", crossing.name()));
+    end
+  endtask
+
+  // Each reset alone at three times its minimum in traffic, then at its
+  // minimum, each time with the first access presented in the first cycle
+  // after the reset ends.
+  task automatic run_reset_long();
+    logic [151:0] row;
+    logic [31:0]  data;
+    longint core_edge;
+    longint register_edge;
+    int     beats_before;
+    cycle_limit = cycle + 30000;
+    start_up(1'b1);
+    out_mode = OutSteady;
+    out_ready_pct = 85;
+    in_scramble = 1'b1;
+
+    // stream with the reset set, cut in its release
+    load_case("sweep_reset", 0);
+    begin_phase(ExpectPrefix);
+    in_limit = stimulus_count;
+    wait_beats(stimulus_count);
+    wait_elements(random_range(20, 600));
+
+    // rst_n for 12 clk cycles, while the register file commits the next
+    // stream's set and answers a STATUS read
+    read_case_row("sweep_set", row);
+    write_row(row);
+    wait_write_idle();
+    repeat (random_range(0, 1)) tick();
+    core_edge = cycle + 1;
+    rst_n = 1'b0;
+    core_window_from = core_edge + 2;
+    core_window_to = core_edge + 14;
+    fork
+      axil_write(AddrCommit, 32'h1);
+    join_none
+    while (cycle < core_edge + 2) tick();
+    axil_read(AddrStatus, data);
+    if (data !== 32'h0 || last_read_cycle > core_edge + 14)
+      fail($sformatf("STATUS read at edge %0d with rst_n held: 0x%08h", last_read_cycle, data));
+    wait_write_idle();
+    while (cycle + 1 < core_edge + 12) tick();
+
+    // symbol 0 of the next stream in the first clk cycle after rst_n rises
+    rst_n = 1'b1;
+    load_case("sweep_set", 0);
+    begin_phase(ExpectExact);
+    in_limit = stimulus_count;
+    while (in_accepted == 0 && cycle < core_edge + 30) tick();
+    $display("reset_long: rst_n low at edges %0d to %0d, first beat taken at edge %0d", core_edge,
+             core_edge + 11, beat_cycle[0]);
+    if (beat_cycle[0] != core_edge + 15)
+      fail($sformatf("beat presented with rst_n high at edge %0d taken at edge %0d, expected %0d", core_edge + 12,
+                     beat_cycle[0], core_edge + 15));
+    check_all_registers();
+
+    // axil_rst_n for 6 axil_clk cycles while the beats go on
+    wait_beats(random_range(200, 1300));
+    wait_write_idle();
+    while (read_busy) tick();
+    register_edge = (cycle + 1) % 2 == 0 ? cycle + 1 : cycle + 2;
+    axil_rst_n = 1'b0;
+    axil_window_from = register_edge + 4;
+    axil_window_to = register_edge + 16;
+    beats_before = in_accepted;
+    while (cycle < register_edge + 2) tick();
+    reset_register_model();
+    while (cycle + 1 < register_edge + 12) tick();
+    axil_rst_n = 1'b1;
+    tick();
+    $display("reset_long: axil_rst_n low at axil_clk edges %0d to %0d, %0d beats taken meanwhile", register_edge,
+             register_edge + 10, in_accepted - beats_before);
+    if (in_accepted - beats_before < 8) fail("the input stopped while only axil_rst_n was applied");
+
+    // presented after edge 0, in the first whole axil_clk cycle
+    first_access(register_edge + 18, "after axil_rst_n held 6 cycles");
+    check_all_registers();
+    wait_stream_done(4000);
+    read_status(32'h2, "after axil_rst_n held 6 cycles");
+
+    // rst_n alone at its minimum; the committed set is back at its reset values
+    wait_write_idle();
+    core_edge = cycle + 1;
+    rst_n = 1'b0;
+    core_window_from = core_edge + 2;
+    core_window_to = core_edge + 6;
+    while (cycle + 1 < core_edge + 4) tick();
+    rst_n = 1'b1;
+    load_case("sweep_reset", 0);
+    begin_phase(ExpectExact);
+    in_limit = stimulus_count;
+    while (in_accepted == 0 && cycle < core_edge + 30) tick();
+    if (beat_cycle[0] != core_edge + 7)
+      fail($sformatf("beat presented with rst_n high at edge %0d taken at edge %0d, expected %0d", core_edge + 4,
+                     beat_cycle[0], core_edge + 7));
+
+    // axil_rst_n alone at its minimum, requests presented as it rises
+    wait_beats(random_range(200, 1300));
+    wait_write_idle();
+    while (read_busy) tick();
+    register_edge = (cycle + 1) % 2 == 0 ? cycle + 1 : cycle + 2;
+    axil_rst_n = 1'b0;
+    axil_window_from = register_edge + 4;
+    axil_window_to = register_edge + 8;
+    while (cycle < register_edge + 2) tick();
+    reset_register_model();
+    tick();
+    axil_rst_n = 1'b1;
+    first_access(register_edge + 10, "after axil_rst_n at its minimum");
+    check_all_registers();
+    wait_stream_done(4000);
+    read_status(32'h2, "at the end");
   endtask
 
   task automatic land_write_and_read(input logic [7:0] address, input logic [31:0] data);
@@ -1865,7 +2358,7 @@ module sfbc_decoder_tb;
     logic [7:0] address;
     logic [7:0] holding [5];
     logic [32:0] value;
-    cycle_limit = 20000;
+    cycle_limit = cycle + 20000;
     start_up(1'b0);
     expect_mode = ExpectNone;
     holding = '{AddrCellId, AddrCoeff, AddrModLo, AddrModHi, AddrAlloc};
@@ -1968,7 +2461,7 @@ module sfbc_decoder_tb;
     logic [63:0] mask;
     int select;
     int address;
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     // Every address bit alone, so that a stuck bit makes two words one.
     addresses = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 505, 511};
     rst_n = 1'b0;
@@ -2036,43 +2529,9 @@ module sfbc_decoder_tb;
     bist_end();
   endtask
 
-  //--------------------------------------------------------------------
-  // Main
-  //--------------------------------------------------------------------
-
-  initial begin
-    errors = 0;
-    started = 1'b0;
-    cycle_limit = 100000;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
-    repeat (4) void'(random32());
-
-    // idle inputs
-    rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 9'd0;
-    s_axis_tvalid = 1'b0;
-    s_axis_tdata = 64'd0;
-    s_axis_tuser = 17'd0;
-    s_axis_tlast = 1'b0;
-    m_axis_tready = 1'b1;
-    s_axil_awaddr = 8'd0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wdata = 32'd0;
-    s_axil_wstrb = 4'd0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b1;
-    s_axil_araddr = 8'd0;
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
-    bist_en = 1'b0;
-    bist_idle();
-
-    // bench state
+  // Bench state at the start of a run, and again between the parts of a run
+  // that chains several
+  task automatic clear_bench_state();
     stimulus_count = 0;
     expect_count = 0;
     row_count = 0;
@@ -2157,6 +2616,68 @@ module sfbc_decoder_tb;
     rows_lags = 1'b0;
     rows_strict = 1'b0;
 
+  endtask
+
+  task automatic next_part();
+    repeat (20) tick();
+    disable fork;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 9'd0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b1;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    bist_en = 1'b0;
+    bist_idle();
+    repeat (4) tick();
+    clear_bench_state();
+  endtask
+
+  // Register and BIST port runs
+  `include "sfbc_decoder_tb_ports.svh"
+
+  //--------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------
+
+  initial begin
+    errors = 0;
+    started = 1'b0;
+    cycle_limit = 100000;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
+    repeat (4) void'(random32());
+
+    // idle inputs
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 9'd0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 64'd0;
+    s_axis_tuser = 17'd0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b1;
+    s_axil_awaddr = 8'd0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = 32'd0;
+    s_axil_wstrb = 4'd0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = 8'd0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    bist_en = 1'b0;
+    bist_idle();
+
+    clear_bench_state();
+
     $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":     run_workload();
@@ -2166,11 +2687,25 @@ module sfbc_decoder_tb;
       "breaks":       run_breaks();
       "reset_core":   run_reset_core();
       "reset_axil":   run_reset_axil();
-      "reset_both":   run_reset_both();
-      "registers":    run_registers();
-      "bist":         run_bist();
+      "reset_both": begin
+        run_reset_both();
+        next_part();
+        run_reset_together();
+        next_part();
+        run_reset_long();
+      end
+      "registers": begin
+        run_registers();
+        next_part();
+        run_axil_port();
+      end
+      "bist": begin
+        run_bist();
+        next_part();
+        run_bist_sweep();
+      end
       "commit_edge": begin
-        cycle_limit = 40000;
+        cycle_limit = cycle + 40000;
         start_up(1'b1);
         rows_strict = 1'b1;
         traffic("commit_edge", RowSameEdge, RowAfter, RowBefore);
