@@ -69,10 +69,6 @@ what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every AXI4-Lite response is OKAY"
 
-# The kit's extra rules run on one core and take over an hour on a die of this size; the main deck runs in full
-[decks]
-extra_rules = false
-
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
