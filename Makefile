@@ -159,12 +159,22 @@ $(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).def flow/timing_view.tcl flow/routed_timi
 	@VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/timing_view.tcl > $(BUILD)/logs/timing_view_$*.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
 
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/stream_gds.py
+$(BUILD)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 	@echo "GDS"
 	@$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP) --out $@ > $(BUILD)/logs/stream_gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/stream_gds.log; exit 1; }
 	@cat $(BUILD)/logs/stream_gds.log
+
+# Fill, in the GDS alone: Activ with GatPoly, Metal1 to Metal5 and TopMetal1. TopMetal2 stays empty for the
+# chip. The fill's metal shapes are listed for fill-timing.
+FILL_THREADS ?= 4
+FILL_SHAPES := $(BUILD)/$(TOP)_fill_shapes.txt
+$(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py
+	@echo "fill"
+	@$(KLAYOUT_PYTHON) flow/metal_fill.py --gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) \
+		--shapes $(FILL_SHAPES) > $(BUILD)/logs/metal_fill.log 2>&1 || { tail -20 $(BUILD)/logs/metal_fill.log; exit 1; }
+	@cat $(BUILD)/logs/metal_fill.log
 
 HANDOFF_VIEWS := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 handoff-views: $(HANDOFF_VIEWS)
@@ -324,7 +334,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for step in check-views test-views own-checks test-own-checks xcheck scan-sim current-density \
-		test-current-density worst-paths drc-extra; do \
+		test-current-density worst-paths fill-timing test-fill-timing drc-density drc-extra; do \
 		$(MAKE) $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
@@ -338,6 +348,32 @@ worst-paths:
 # The kit's DRC with its extra rules on the final GDS, which the whole run leaves out (about 40 minutes)
 drc-extra: handoff-views
 	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_extra_drc
+
+# The kit's density rules on the filled GDS. TopMetal2 is left to the chip, so its global density rule
+# (TM2.c) fails here, and signoff/pending lists it.
+.PHONY: drc-density fill-timing
+drc-density: handoff-views
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_density
+
+# Timing with the fill, which the extraction does not see: each corner and mode with the routed parasitics,
+# with every capacitance raised by the margin, and with the fill extracted as grounded metal
+fill-timing: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+		log=$(BUILD)/logs/fill_timing_$${corner}_$$mode.log; \
+		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
+			> $$log 2>&1 || status=1; \
+		grep -E "^(fill timing|grounded fill)" $$log || tail -5 $$log; \
+	done; done; exit $$status
+
+# The fill timing must fail where the margin takes the last of the slack
+.PHONY: test-fill-timing
+test-fill-timing: $(FINAL)/$(TOP)_slow.lib
+	@if CHECK_DAMAGE=tests/cases/fill/wide_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func $(PLACE_AND_ROUTE) \
+		flow/fill_timing.tcl > $(BUILD)/logs/fill_timing_test.log 2>&1; \
+		then echo "fill timing: passed a bad input"; exit 1; \
+	elif grep -q "negative worst slacks" $(BUILD)/logs/fill_timing_test.log; \
+		then echo "fill timing: failed as it must: $$(grep -m1 'negative worst' $(BUILD)/logs/fill_timing_test.log)"; \
+	else tail -5 $(BUILD)/logs/fill_timing_test.log; echo "fill timing: the test did not run"; exit 1; fi
 
 # CI: synthesis through global placement and scan stitching, then the gate on constraints, macros and supplies
 $(BUILD)/stamps/ci_checks: $(BUILD)/5_scan_stitch.odb FORCE
