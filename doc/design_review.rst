@@ -5,7 +5,8 @@ The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it: ordinary operation, then limits, errors
 and mode changes, then the budgets. Every finding below came with a failing
 case, and the plan was changed where the table says so. A second reading of
-the plan against the requirements added R2-1 to R2-3. The "Covered by" column
+the plan against the requirements added R2-1 to R2-3, and a reading of the
+design after the freeze added R3-1 to R3-7. The "Covered by" column
 names the testbench run (``+test=NAME``) or flow run that shows the point.
 
 Findings
@@ -90,6 +91,42 @@ Findings
      - Medium
      - A release is decided when its closing reference symbol's last beat is accepted, and a later break never cancels it.
      - ``breaks`` (break right after a reference symbol)
+
+   * - R3-1
+     - Both resets together were never tested. ``rst_n`` and ``axil_rst_n`` asserted in the same or adjacent ``clk`` cycles while a commit or the symbol-0 settings copy crosses between the domains could leave the core with half an old set, or a commit that is neither lost nor whole. Resets longer than their minimum, and an access in the first cycle after a reset, were not tested either.
+     - Medium
+     - The specification states the outcome of both resets together, of long resets and of the first access (section "Resets"). The runs found no fault in the RTL.
+     - ``reset_both`` (both resets around each transfer, long resets), ``reset_core``, ``reset_axil``
+   * - R3-2
+     - The equivalence proof let values that the RTL leaves open take any value (don't-care), so a fault behind such a value would not be found.
+     - Medium
+     - Four open values came from two registers loaded by else-if chains on exclusive conditions (release sequencer state, output port registers). Both now load through a defined select, the proof runs with free values, and the proof script refuses RTL that leaves a value open.
+     - ``make equivalence``, ``make test-open-value``
+   * - R3-3
+     - No metal fill was drawn and the kit's density rules were never run, so the chip would find density faults over the block at tape-out.
+     - High
+     - A fill stage after the ECO stage draws Activ with GatPoly, Metal1 to Metal5 and TopMetal1 into the hand-off GDS from the kit's filler rules, and nothing on TopMetal2. The kit's density rules run in a configuration of their own and pass on every layer but TopMetal2, which the chip fills (integration notes). Timing with the fill's capacitance is checked with a 25 % margin and with the fill extracted.
+     - ``make drc-density``, ``make fill-timing``, sign-off ``drc`` and ``lvs`` and ``make drc-extra`` on the filled GDS
+   * - R3-4
+     - The run records gave WNS and TNS but no paths, so what limits the frequency could not be judged from them.
+     - Low
+     - The sign-off record lists the ten worst setup endpoints at the slow corner and the ten worst hold endpoints at the fast corner, with their path class (``flow/worst_endpoints.py``).
+     - Run record of the closing run
+   * - R3-5
+     - The README gave the size target as "64,000 cells planned", mixing the requirements' estimate, the plan and the specification's limit.
+     - Low
+     - The README gives all three (about 32,000 estimated, about 55,000 planned, 64,000 in the limits) beside the measured count.
+     - README
+   * - R3-6
+     - The README picture showed only routed signal wires, so macros, halos, pin windows and straps could not be seen.
+     - Low
+     - The picture hides signal routing and shows macros, placement, pins and the TopMetal1 straps.
+     - ``make picture``
+   * - R3-7
+     - Ordinary register and BIST traffic was untested: unaligned addresses, address and data in different cycles, a second request before the first completes, a write and a read of one address together, ``bist_dout`` after select 7, and BIST access to every word of every macro.
+     - Medium
+     - The interface page states each outcome (sections "Access timing" and "BIST access"). The runs found no fault in the RTL; the testbench's own register model decoded all eight address bits and was corrected.
+     - ``registers``, ``bist``
 
 Checked and found sound
 -----------------------

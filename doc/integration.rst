@@ -1,65 +1,224 @@
 Integration notes
 =================
 
-``sfbc_decoder`` is delivered as a flat hard macro of 2295.36 x 1447.74 um.
-This page says what the chip has to provide around it. The ports and
-registers are in the interface page, and every figure here comes from the
-clean ``make signoff`` at commit d608945 (run 4 in ``runs/``).
+``sfbc_decoder`` is delivered as a flat hard macro of 2295.36 x 1447.74 um
+with one supply. This page is for the chip team: what the block needs
+around it and what it gives. The ports and registers are in the interface
+page. Unless a figure names another run, it comes from the release run
+(run 10 in ``runs/``, at commit 9b30cc7).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/final/``:
+``make handoff`` writes the views into ``build/flow/final/`` and then reads
+them back as the chip would (``make check-views``). A mismatch fails the
+target.
 
-=========================================== =====================================================
-File                                        Contents
-=========================================== =====================================================
-``sfbc_decoder.gds``                        Layout with the kit's cells and SRAMs merged in
-``sfbc_decoder.lef``                        Abstract: outline, pins, Metal1 to TopMetal1 blocked 
-``sfbc_decoder.v``                          Final netlist with the scan chains stitched          
-``sfbc_decoder_{slow,typical,fast}.lib``    Timing views, each written with one corner loaded
-``sfbc_decoder_{slow,typical,fast}.spef``   Parasitics of the final layout
-``sfbc_decoder.sdc``                        Constraints of mode ``func``
-``sfbc_decoder_north_pins.txt``             North pins west to east, as in ``flow/north_pin_order.txt``
-=========================================== =====================================================
+=========================================== ============================================ ==========================================
+File                                        Made by                                      Read back with
+=========================================== ============================================ ==========================================
+``sfbc_decoder.gds``                        GDS merge of the final DEF with the kit's    Sign-off ``drc`` (main deck and density),
+                                            cell and SRAM layouts, then metal fill       ``make drc-extra``, sign-off ``lvs``
+``sfbc_decoder.lef``                        Abstract of the final layout: outline,       Read with the kit's technology LEF: size,
+                                            pins, Metal1 to TopMetal1 blocked            pin edges and layers, north order, no
+                                                                                         TopMetal2 (``flow/check_views_lef.tcl``)
+``sfbc_decoder.v``                          Final netlist with the scan chains stitched  Linked against the kit's Liberty and the
+                                                                                         SRAM views; chains walked
+                                                                                         (``flow/check_views_netlist.tcl``)
+``sfbc_decoder_{slow,typical,fast}.lib``    Timing views, each written in a session      Boundary run against flat routed timing
+                                            that loads that corner alone                 (``flow/check_views_boundary.tcl``)
+``sfbc_decoder_{slow,typical,fast}.spef``   Extraction of the final layout               Sign-off ``parasitics``
+``sfbc_decoder.sdc``                        Constraints of mode ``func``                 Sign-off ``sdc``, ``constrained``
+``sfbc_decoder_north_pins.txt``             North pins west to east, as in               North pin check
+                                            ``flow/north_pin_order.txt``
+=========================================== ============================================ ==========================================
+
+The abstract must have the die's size, every pin on the edge and layer of
+the pin plan below and at the same place as in the DEF, the 140 north pins
+in the order of the pin-order file bit for bit, and no shape on TopMetal2.
+Each Liberty view is instantiated as one cell in a wrapper netlist and timed
+with the hand-off constraints. The setup and hold slack of every input and
+output must come within 25 ps of the flat timing of the routed layout with
+the same corner's parasitics. That tolerance is half the hold uncertainty,
+so an error of the view can take at most half of the margin that the chip
+keeps for hold. The largest difference was 8 ps (slow corner, input setup of ``s_axil_araddr[5]``). The netlist must
+link with no unresolved cell or warning, and its nine chains are walked from
+``scan_in`` to ``scan_out``. Their lengths and clocks must equal the chain
+list that the scan shift simulation reads. ``make test-views`` shows every
+one of these checks failing on a bad input.
+
+Two points matter when the views are used at the top:
+
+- The port budgets of the hand-off constraints count from a register clock
+  pin inside the block, which the chip cannot see. The boundary check moves
+  them onto the block's clock pins, shifted by the mean clock arrival of
+  that corner (table below). The chip should budget the same way.
+- The views' clock-to-output arcs carry no derate, while their setup and
+  hold arcs already include the 5 % of the constraints. The chip must apply
+  the 5 % derate to the block's arcs too. Without it, output slacks come out
+  optimistic by up to 0.17 ns at the slow corner (0.10 ns typical, 0.07 ns
+  fast).
 
 The slow and fast parasitics are the kit's nominal extraction scaled by 1.12
-and 0.88, as the sign-off extracts them.
+and 0.88, as the sign-off extracts them, because the kit ships nominal rules
+only. The SRAM timing rests on the kit's Liberty views of the macros.
+
+Placement
+---------
+
+The outline is fixed: die 2295.36 x 1447.74 um, core 2275.20 x 1425.06 um,
+1.6:1. The pins lie on three edges, each pin a rectangle on the die edge:
+
+========= =========================================== ========== ======
+Edge      Ports                                       Layer      Count
+========= =========================================== ========== ======
+North     ``s_axis_*``, then ``m_axis_*``             Metal4     140
+West      ``s_axil_*``, clocks, resets                Metal3     102
+South     ``scan_*``, ``test_mode``, ``bist_*``       Metal2     227
+East      none                                                   0
+Top       ``VDD``, ``VSS`` straps                     TopMetal1  59
+========= =========================================== ========== ======
+
+The north pins follow ``flow/north_pin_order.txt`` from west to east (a copy
+is handed over as ``sfbc_decoder_north_pins.txt``), 4.99 um apart, so the FFT
+and the rate dematcher can abut with straight wires. The abstract blocks
+Metal1 to TopMetal1 over the whole die, so the chip routes nothing across
+the block below TopMetal2. TopMetal2 is left free for the chip's grid and
+signals. The chip must leave the routing channels in front of the three pin
+edges free on the pins' layers. The block needs no keep-out of its own
+beyond its outline, because its cells stop at the core edge, 10.08 um inside
+the die on the west and east and 11.34 um on the north and south.
 
 Power
 -----
 
-VDD and VSS are the block's TopMetal1 straps, 4 um wide, running north to
-south over the whole core, VDD and VSS alternating every 37.8 um. The chip
-grid connects to them from TopMetal2, which the block leaves empty, so
-TopMetal2 may cross the block freely. The block has one supply, 1.2 V
-typical, for the cells and the SRAM arrays alike.
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4 um wide, running
+north to south over the whole core. They alternate every 37.8 um (75.6 um
+per pair), 30 for ``VDD`` and 29 for ``VSS``. The chip joins them from
+TopMetal2 with TopVia2 arrays wherever its own straps cross them. The block
+has one supply, 1.2 V typical, for the cells and the SRAM arrays alike.
 
-The sign-off measured 58.7 mW in the sustained workload at the typical
-corner, and a static drop of 0.6 mV (0.05 %) from the TopMetal1 pins down to
-the cells. Of the specification's 3 % per rail, the chip's grid down to these
-pins can therefore take up to 2.9 %.
+The sign-off measured 58.2 mW in the sustained workload at the typical
+corner, a current of about 49 mA on each rail. The static drop from the
+TopMetal1 pins down to the cells was 0.038 % on VDD (0.45 mV) and 0.047 %
+on VSS (0.57 mV). Of the specification's 3 % per rail, the chip's grid down
+to these pins can therefore take up to 2.95 %.
+The sign-off feeds the block along the whole length of its straps, so the
+chip's straps should cross every block strap.
+
+The supply currents of that run were held to the kit's current-density
+limits (SG13G2 Process Specification, section "Maximum Current Densities",
+given there for 105 C; no 125 C figure or derating rule is given, so the
+105 C figures are used unchanged). The worst ratio per layer, from
+``make current-density``:
+
+============ ============ ============ ======= ========== ======= =================================
+Layer        Worst        Width        Density Limit      Ratio   Where
+============ ============ ============ ======= ========== ======= =================================
+Metal1       0.0525 mA    0.44 um rail 0.119   1 mA/um    0.119   VSS rail at (1468.3, 918.5) um
+Via1 to Via4 0.0433 mA    10 cuts      0.0043  0.4 mA/cut 0.011   VSS via stack at (1468.8, 918.5)
+Metal4       0.0391 mA    2.81 um pin  0.014   2 mA/um    0.007   VSS SRAM pin at (783.3, 1322.5)
+Metal5       0.0863 mA    4 um strap   0.022   2 mA/um    0.011   VDD macro strap at (448.2, 1262.5)
+TopVia1      0.0433 mA    4 cuts       0.011   1.4 mA/cut 0.008   VSS via stack at (1468.8, 918.5)
+TopMetal1    not judged   4 um strap                              fed along its length (below)
+============ ============ ============ ======= ========== ======= =================================
+
+The density column is in mA/um for metal and mA per cut for vias.
+
+TopMetal1 carries no current in that run, because the run feeds each strap
+along its whole length. Estimated by hand, 49 mA per rail over 30 straps fed
+from one end is about 0.41 mA/um on a 4 um strap, 3 % of its limit. Signal
+and clock nets are not covered by this check, and only average current is
+checked, not RMS or peak.
+
+Fill and density
+----------------
+
+The block is filled. ``flow/metal_fill.py`` draws fill into the GDS after
+the ECO stage, in the block's top cell, following the kit's filler rules
+(layout rules, sections 5.6, 5.9, 5.18 and 5.23): Activ squares with a
+GatPoly bar, Metal1 to Metal5 in squares and bars of 1 to 5 um kept 0.8 um
+from the block's own wires (0.42 um on Metal1), and TopMetal1 in 5 um shapes
+between the straps. Nothing is filled inside the SRAM outlines below
+TopMetal1, within 1.5 um of the die edge, or near the edge pins. The
+database holds no fill, so the DEF, the abstract and the extraction do not
+see it.
+
+Density over the die after fill (release run, ``make drc-density``; the
+windows are 800 um squares):
+
+========= ======= ======= ======= ============= ============== ============
+Layer     Drawn   Fill    Total   Lowest window Highest window Kit's range
+========= ======= ======= ======= ============= ============== ============
+Activ     33.05 % 2.76 %  35.81 % 34.76 %       36.60 %        35 to 55 %
+GatPoly   22.63 % 1.02 %  23.65 % 22.40 %       25.86 %        15 % or more
+Metal1    28.09 % 11.93 % 40.02 % 36.98 %       40.91 %        35 to 60 %
+Metal2    14.66 % 23.01 % 37.67 % 29.19 %       40.79 %        35 to 60 %
+Metal3    17.96 % 19.97 % 37.93 % 28.91 %       39.75 %        35 to 60 %
+Metal4    16.32 % 25.04 % 41.36 % 32.22 %       45.30 %        35 to 60 %
+Metal5    8.69 %  31.32 % 40.01 % 30.39 %       56.14 %        35 to 60 %
+TopMetal1 10.12 % 27.14 % 37.26 % 36.94 %       38.39 %        25 to 70 %
+TopMetal2 0 %     0 %     0 %     0 %           0 %            25 to 70 %
+========= ======= ======= ======= ============= ============== ============
+
+The kit's density rules pass on every layer but TopMetal2, whose global
+minimum (TM2.c) fails because the block draws nothing there. The chip must
+fill TopMetal2 over the block, together with its own grid there, to at
+least 25 %. That item stands in ``signoff/pending`` for the density run.
+
+Fill adds capacitance that the extraction does not see. ``make fill-timing``
+times the routed block twice more at each corner and mode: with every
+capacitance of the corner's parasitics raised by 25 %, and with the fill
+extracted as grounded metal. Extraction with the fill drawn raised the wire
+capacitance of 95 % of the nets by up to 22 %, so 25 % is the margin. Fill
+that is not tied to a supply adds less than grounded fill, so both runs err
+on the safe side. In the release run:
+
+=================================== ============== ============== ==============
+Parasitics                          Setup, slow    Hold, slow     Hold, fast
+=================================== ============== ============== ==============
+Routed, as extracted                +0.434 ns      +0.298 ns      +0.071 ns
+Every capacitance +25 %             +0.062 ns      +0.295 ns      +0.074 ns
+Fill extracted as grounded metal    +0.347 ns      +0.315 ns      +0.070 ns
+=================================== ============== ============== ==============
+
+These are the flow's own timing of mode ``func`` (the sign-off gives +0.519 ns
+setup on the same layout). Grounded fill raised the total wire capacitance
+by 10.4 % (per net median 4.7 %), and took 0.087 ns of setup slack. Shift
+mode keeps over 28 ns of setup slack in every case.
 
 Clocks and resets
 -----------------
 
-``clk`` (115 MHz) and ``axil_clk`` (57.5 MHz) must come from one source with
-their rising edges aligned at the block's pins, since every path between them
-is timed as synchronous. The block's trees are built to the same insertion
-delay, with ``axil_clk`` padded at its root to match ``clk``:
+``clk`` (115 MHz) and ``axil_clk`` (57.5 MHz) must come from one source in a
+2:1 relation, with every rising edge of ``axil_clk`` aligned with a rising
+edge of ``clk`` at the block's pins, because every path between them is
+timed as synchronous. The block's trees are built to the same insertion
+delay, with ``axil_clk`` padded at its root to match ``clk``. Mean arrival
+at the registers:
 
 =============================== ============ ============ ============
 Mean clock arrival              slow         typical      fast
 =============================== ============ ============ ============
-``clk``                         1.795 ns     1.141 ns     0.770 ns
-``axil_clk``                    1.885 ns     1.183 ns     0.808 ns
+``clk``                         1.917 ns     1.207 ns     0.801 ns
+``axil_clk``                    2.062 ns     1.294 ns     0.884 ns
 =============================== ============ ============ ============
 
-The Liberty views carry these delays in their arcs, so the chip's clock tree
-balances against them. Both resets are synchronous to their own clocks and
-active low, and must be held for at least 4 ``clk`` cycles (``rst_n``) and
-2 ``axil_clk`` cycles (``axil_rst_n``). Either can be applied alone (see
-"Resets" in the specification).
+The Liberty views carry these delays in their arcs, so the chip's clock
+tree balances against them.
+
+Both resets are active low and synchronous to their own clocks, and each
+passes a two-stage synchronizer inside the block. ``rst_n`` must be held for
+at least 4 ``clk`` cycles and ``axil_rst_n`` for at least 2 ``axil_clk``
+cycles. ``rst_n`` alone clears the core: input sequence, buffer and grid
+occupancy, releases, the output stream and ``BREAK``, while the register
+file keeps its values. ``axil_rst_n`` alone clears the register file and
+the AXI4-Lite handshakes, and the core keeps its copy of the settings and
+carries on. Both may be applied together in any order; the block then comes
+out as after power-up. A master must be reset together with the port it
+talks to, since a request accepted at the edge at which the port's reset
+takes effect is dropped. The specification, section "Resets", gives the
+outcome of every case.
 
 Ports
 -----
@@ -69,26 +228,43 @@ hold at the pins: the FFT input stream has 3.5 ns of the period outside the
 block, the LLR output stream 4.3 ns, the register port 9.6 ns of the
 ``axil_clk`` period, and the scan and BIST ports 4.3 ns. Drivers of
 ``sg13g2_buf_4`` (streams) and ``sg13g2_buf_2`` (the rest) and loads of 10 fF
-(20 fF on the LLR stream) were assumed. Both streams leave on the north edge in
-the neighbours' order, the register port, clocks and resets on the west edge,
-and scan and BIST on the south edge. The east edge has no pins.
+(20 fF on the LLR stream) were assumed.
 
 Test
 ----
 
-Scan has eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``, 1,115
-or 1,116 flops each) and one on ``axil_clk`` (``scan_in[8]`` to
-``scan_out[8]``, 264 flops). Shift runs at 25 MHz with ``scan_en`` and
-``test_mode`` at 1. ``scan_en`` is also the test enable of every clock gate,
-and ``test_mode`` bypasses the reset synchronizers, so both resets act at
-once from their ports in test mode. The chains' order is in
-``build/flow/scan_chains.txt``. The SRAMs see random accesses while the
-chains shift, so their contents are lost in scan test.
+Scan has eight chains on ``clk`` and one on ``axil_clk``:
 
-The SRAMs are tested through the BIST port while ``rst_n`` holds the core in
-reset (interface page, "BIST access"). Each macro is reached by its select
-code with a read latency of three ``clk`` cycles. The SRAMs' own BIST inputs
-are tied inactive inside the block.
+============== ================== =================== ===========
+Clock          Inputs             Outputs             Length
+============== ================== =================== ===========
+``clk``        ``scan_in[7:0]``   ``scan_out[7:0]``   1,115 or 1,116
+``axil_clk``   ``scan_in[8]``     ``scan_out[8]``     264
+============== ================== =================== ===========
+
+Shift runs at 25 MHz on both clocks with rising edges aligned, with
+``scan_en`` and ``test_mode`` at 1:
+
+- ``scan_en`` selects the scan input of every flop and is the test enable of
+  every clock gate, so the gates pass the clock while shifting.
+- ``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and
+  ``axil_rst_n`` act directly from their ports, and the tester holds them
+  high while shifting.
+- The SRAMs see random accesses while the chains shift, so their contents
+  are lost in scan test.
+
+The order of the flops in each chain is in ``build/flow/scan_chains.txt``.
+``make scan-sim`` shifts a pattern through every chain of the stitched
+netlist in the simulator, without delays, and does not simulate capture.
+No ATPG was run and no fault coverage is claimed.
+
+The SRAMs are tested through the BIST port, which works only while ``rst_n``
+holds the core in reset (interface page, "BIST access"). ``bist_en`` is
+registered with the core reset into a select that switches every macro's
+inputs, each cycle with ``bist_wen`` or ``bist_ren`` makes one access on the
+macro that ``bist_sel`` names, and read data appear on ``bist_dout`` three
+``clk`` cycles after the strobe. The SRAMs' own BIST inputs are tied
+inactive inside the block.
 
 Start-up
 --------
@@ -99,3 +275,14 @@ subcarrier 0 of a subframe, and the first LLRs leave after symbol 4 of that
 subframe. Software writes the settings and ``COMMIT`` before that symbol 0,
 or the reset values apply (cell ID 0, coefficient 16, QPSK, every block
 allocated).
+
+What was not run or rests on an estimate
+----------------------------------------
+
+- Slow and fast parasitics are the nominal extraction scaled by 1.12 and
+  0.88, and fill is not extracted (see "Fill and density").
+- SRAM timing and power rest on the kit's Liberty views of the macros.
+- The scan shift simulation has no delays and does not simulate capture. No
+  ATPG was run.
+- Current density is checked on the supply grid only, as average current,
+  with the process specification's 105 C limits.
