@@ -137,10 +137,14 @@ Fill and density
 The block is filled. ``flow/metal_fill.py`` draws fill into the GDS after
 the ECO stage, in the block's top cell, following the kit's filler rules
 (layout rules, sections 5.6, 5.9, 5.18 and 5.23): Activ squares with a
-GatPoly bar, Metal1 to Metal5 in squares and bars of 1 to 5 um kept 0.8 um
-from the block's own wires (0.42 um on Metal1), and TopMetal1 in 5 um shapes
-between the straps. Nothing is filled inside the SRAM outlines below
-TopMetal1, within 1.5 um of the die edge, or near the edge pins. The
+GatPoly bar outside the cell outlines, Metal1 to Metal5 in rectangles of 1
+to 5 um kept 0.8 um from every shape of their layer, and TopMetal1 in
+5 x 10 um bars and 5 um squares, 3.2 um from the straps and the die edge,
+over the SRAMs too. Nothing is filled inside the SRAM outlines below
+TopMetal1, within 1.5 um of the die edge, or within 2 um of the edge pins.
+The chip's fill must stay out of the block outline below TopMetal2.
+Activ fill fits only in the die margin and the macro halos, so Activ ends
+just over its minimum. The
 database holds no fill, so the DEF, the abstract and the extraction do not
 see it.
 
@@ -280,7 +284,8 @@ What was not run or rests on an estimate
 ----------------------------------------
 
 - Slow and fast parasitics are the nominal extraction scaled by 1.12 and
-  0.88, and fill is not extracted (see "Fill and density").
+  0.88, and fill is extracted only by ``make fill-timing``, as grounded
+  metal (see "Fill and density").
 - SRAM timing and power rest on the kit's Liberty views of the macros.
 - The scan shift simulation has no delays and does not simulate capture. No
   ATPG was run.

@@ -18,6 +18,10 @@ P     Placement, ideal clocks      +1.195 ns 0     n/a       n/a      n/a   907,
 4     Sign-off, PASS (clean)       +1.188 ns 0     +0.060 ns 3        0     1,142,932 um2  ``route_3.rst``
 5     Sign-off, PASS (clean)       +1.188 ns 0     +0.060 ns 3        0     1,142,932 um2  below
 6     DRC with the extra rules     n/a       n/a   n/a       n/a      0     1,142,932 um2  below
+7     Sign-off, FAIL (record only) +0.519 ns 0     +0.063 ns 4        0     1,139,349 um2  below
+8     DRC with the extra rules     n/a       n/a   n/a       n/a      0     1,139,349 um2  below
+9     DRC with fill and density    n/a       n/a   n/a       n/a      117   1,139,349 um2  below
+10    Sign-off, PASS, release 1.0  +0.519 ns 0     +0.063 ns 4        0     1,139,349 um2  ``release_1.rst``
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -63,5 +67,57 @@ gate-level check was run again with it on the netlists of runs 4 and 5
 
     PASS  gatesim      24 of 24 items passed, 290 s
 
-``layout.png`` is the routed layout of run 3, drawn by ``flow/layout_image.tcl`` at a width of 520 pixels
-(supply nets and Metal1 hidden).
+Run 7 is ``make signoff`` in a fresh clone of commit 56858c9, after two RTL
+modules were rewritten so that every value of the RTL is defined (the
+release sequencer's state and the output port registers). It took 26
+minutes to the end of the sign-off command on 8 threads. Every check passed
+but ``record``, because the new placement moved the worst setup slack::
+
+    PASS  slack        42 of 42 items passed, 334 s
+    PASS  gatesim      24 of 24 items passed, 912 s
+    PASS  drc          3 of 3 items passed, 1005 s
+    PASS  rtl          7 of 7 items passed, 1043 s
+            note: not a full proof: 831 of 29192 compare points rest on 20000 random cycles (u_combiner.link_power[0][10], ...)
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: 0.51946, recorded as 1.188 (within 0.174)
+
+The worst setup path moved from +1.188 to +0.519 ns. It runs from the time
+interpolator's weight register to its weighted differences, where the
+timing repair strung six single-drive buffers on the weight's fanout (2.1 ns
+of the path). The change in the RTL itself is small (235 fewer cells), so
+the difference comes from placement. The recursions kept +2.147 to
++2.574 ns. Power fell to 58.2 mW. The own checks that followed all passed.
+
+Run 8 showed that ``make drc-extra`` had not run the extra rules since commit
+7225bb4: the shared settings carried ``extra_rules = false``, and the log of
+run 7's extra-rules step said "the kit's extra rules were not run". Commit
+c993202 took the setting out of the shared file. Run 8 is the extra rules
+on run 7's GDS, without fill, 32 minutes on 4 threads::
+
+    PASS  drc          3 of 3 items passed, 1922 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+
+Run 9 is the first density run, on a layout of the same RTL with the fill of
+``flow/metal_fill.py`` at its state of that time (``--only drc`` with the
+density rules, the main deck and the extra rules, 36 minutes). Density
+passed on every layer but TopMetal2, and the fill broke its own spacing rule
+in 116 places, where shapes of two fill passes met at a corner::
+
+    FAIL  drc          3 of 7 items passed, 2160 s
+            fail rule/M2Fil.b: 64 of 'Min. Metal2:filler space = 0.42' at (1390.07, 269.19) in sfbc_decoder, ...
+            fail rule/M3Fil.b: 47 of 'Min. Metal3:filler space = 0.42' at (137.50, 586.67) in sfbc_decoder, ...
+            fail rule/M4Fil.b: 5 of 'Min. Metal4:filler space = 0.42' at (1801.20, 570.24) in sfbc_decoder, ...
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1147.68, 723.87) in sfbc_decoder
+
+The fill now puts every shape on the manufacturing grid and drops both
+shapes of any pair that comes closer than its gap.
+
+Run 10 is the release run, a clean ``make signoff`` at commit 9b30cc7 with
+the fill, the density rules and the release check, recorded in
+``release_1.rst``. It gave SIGNOFF PASS in both modes and with
+``--release``, and its figures are those of ``signoff.csv``.
+
+``layout.png`` shows the floorplan of the routed layout: macros and their
+halos, the TopMetal1 and Metal5 straps and the pins, with the placed cells
+dimmed and the signal routes hidden. ``make floorplan-picture`` draws it
+with ``flow/floorplan_image.tcl`` at six times 520 pixels and shrinks it.

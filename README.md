@@ -8,39 +8,53 @@ data subcarriers and sends six 6-bit max-log LLRs per resource element to the
 rate dematcher. It is one flat hard macro in IHP SG13G2 with seven SRAM
 macros, closed at 115 MHz at the slow corner.
 
-![Routed layout](runs/layout.png)
+![Floorplan: macros with their halos, TopMetal1 and Metal5 straps, pins, placed cells dimmed](runs/layout.png)
 
 ## Targets and results
 
-The block is signed off: a clean `make signoff` in a fresh clone of commit
-215499e (run 5 in [runs/](runs/README.rst)) rebuilt it from synthesis to GDS
-and ended in SIGNOFF PASS in both modes, and every own check passed. Run 4 at
-commit d608945 gave the same figures. The kit's extra DRC
-rules and its density rules were not run (see below). The RTL and the outline
-are frozen.
+The block is signed off and handed over as release 1.0. A clean
+`make signoff` in a fresh clone of commit 9b30cc7 (run 10 in
+[runs/](runs/README.rst)) rebuilt it from synthesis to the filled GDS and
+ended in SIGNOFF PASS in both modes; `signoff run --release` on the same
+build passed too, and every own check passed. Every figure below comes from
+that run.
 
 | Target (specification) | Result | Source |
 | --- | --- | --- |
-| 115 MHz (8.695 ns) at the slow corner, 5% OCV, 260 ps setup and 50 ps hold uncertainty | Setup +1.188 ns (slow), hold +0.060 ns (fast), shift mode +30.0 ns | Run 5, sign-off `slack` |
-| No exception on the eight recursions; each loop's setup slack positive | No exception; +2.020 to +2.525 ns at the slow corner | Run 5, `flow/recursion_slack.tcl` |
-| Both streams on the north edge in the neighbours' order, bit for bit | 140 pins equal to `flow/north_pin_order.txt` | Run 5, `flow/check_floorplan.py` |
+| 115 MHz (8.695 ns) at the slow corner, 5% OCV, 260 ps setup and 50 ps hold uncertainty | Setup +0.519 ns (func, slow), hold +0.063 ns (fast), shift mode +28.8 ns; with the fill's capacitance raised 25 %, setup +0.062 ns in the flow's own timing | Sign-off `slack` |
+| No exception on the eight recursions; each loop's setup slack positive | No exception; +2.147 to +2.574 ns at the slow corner | `flow/recursion_slack.tcl` |
+| Both streams on the north edge in the neighbours' order, bit for bit | 140 pins equal to `flow/north_pin_order.txt`, in the DEF and in the abstract LEF | `flow/check_floorplan.py`, `flow/check_views_lef.tcl` |
 | Sustained workload bit-exact, one element per cycle | 10,800 elements bit-exact, 1000 elements per kcycle, 0 input stall cycles | Bench `workload`, sign-off `goals` |
-| Size, 64,000 cells planned | 55,240 logic cells at synthesis, 67,244 placed with buffers, ties and hold cells | Run 5, sign-off `size`, `placement` |
-| Outline 1.6:1 at 52% starting utilization | Core 2275.20 x 1425.06 um, 51.9% at start, 59.0% placed | Run 5, `flow/check_floorplan.py` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | Met; no TopMetal2 shape in the GDS | Run 5, sign-off `routing`, `flow/check_gds_layers.py` |
-| Static IR drop within 3% per rail | 0.05% (0.6 mV) at 58.7 mW | Run 5, sign-off `ir` |
-| Port budgets and registers near the mean clock arrival | Port skew 0.112 ns (window 0.5 ns) | Run 5, sign-off `clocks` |
-| DRC and LVS without waiver | 0 DRC markers with the main and the extra rules, LVS clean | Runs 5 and 6, sign-off `drc`, `lvs` |
-| Coverage and mutants | 99.65% lines, 98.81% branches; 29 of 30 and 18 of 20 mutants caught | `make ci` (`function`) |
+| Size: about 32,000 cells estimated by the requirements, about 55,000 planned (specification, "Size"), 64,000 in the specification's limits | 55,813 logic cells (56,696 with buffers and ties) at synthesis, 67,125 placed with repair, tree and hold cells | Sign-off `size`, `placement` |
+| Outline 1.6:1 at 52% starting utilization, frozen at die 2295.36 x 1447.74 um | Die 2295.36 x 1447.74 um, core 2275.20 x 1425.06 um, 51.7% at start, 58.9% placed | Sign-off `goals`, `flow/core_utilization.py` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | Met; no TopMetal2 shape in the GDS or the LEF | Sign-off `routing`, `flow/check_gds_layers.py` |
+| Static IR drop within 3% per rail | 0.047% (0.57 mV) at 58.2 mW; supply current density at most 0.12 of the kit's limit | Sign-off `ir`, `flow/check_current_density.py` |
+| Port budgets and registers near the mean clock arrival | Port registers within 0.084 ns of the mean (window 0.5 ns) | Sign-off `clocks` |
+| DRC and LVS without waiver, on the filled GDS | 0 markers with the main deck and with the extra rules, LVS clean; density met on every layer but TopMetal2, which the chip fills | Sign-off `drc`, `lvs`, `make drc-extra`, `make drc-density` |
+| Coverage and mutants | 99.65% lines, 98.81% branches; 29 of 30 and 18 of 20 mutants caught | Sign-off `coverage`, `mutants` |
 
-The kit's extra DRC rules run on one core and take 40 minutes at this size,
-so the whole sign-off run leaves them out and `make drc-extra` runs them alone
-on the same GDS; on the layout of runs 4 and 5 they passed with no marker
-(run 6). Not run: the kit's density rules, and no metal fill is drawn. The SRAM timing rests on the kit's Liberty views, and the slow and fast
-parasitics are the kit's nominal extraction scaled by 1.12 and 0.88. The
-sign-off's RTL check proved all but 963 of 29,192 compare points and covered
-those (combiner gain bits among them) with 20,000 random cycles.
+Open or not run: the kit's density rule for TopMetal2 fails because the
+block leaves TopMetal2 to the chip, which fills it over the block
+(`signoff/pending`). The slow and fast parasitics are the kit's nominal
+extraction scaled by 1.12 and 0.88. The sign-off does not extract the fill;
+`make fill-timing` times it with a 25 % capacitance margin and as grounded
+metal. The SRAM timing rests on the kit's Liberty views. The sign-off's RTL
+check proved all but 831 of 29,192 compare points and covered those with
+20,000 random cycles. No ATPG was run, and the scan shift simulation has no
+delays and does not simulate capture.
 
+## Release 1.0
+
+Release 1.0 is commit 9b30cc7. The four exit criteria of the requirements
+hold on its clean rebuild (run 10): both modes signed off at 115 MHz with no
+exception on the recursions; all eight recursion paths positive at the slow
+corner (+2.147 to +2.574 ns); the north pins in the neighbours' order bit for
+bit; and the sustained workload bit-exact at one element per cycle. The
+views handed over, from `make handoff` in `build/flow/final/`, are the
+filled GDS, the abstract LEF, the scan-inserted netlist, Liberty and SPEF
+for the slow, typical and fast corners, the SDC and the north pin-order
+file, each read back as the integration notes describe. Open items are the
+TopMetal2 density, which the chip fills, and the estimates named above.
 
 ## Building and testing
 
@@ -53,24 +67,30 @@ model, the sign-off command's function checks (bench, coverage, mutants),
 synthesis through scan stitching with the CI gate on constraints, macros and
 supplies, the floorplan and scan check and the tests of both gates on bad
 inputs, the equivalence proof of the stitched netlist, the early sign-off on
-the placed layout and the four-state check. It took 5.5 minutes on 6
+the placed layout and the four-state check. It took about 6 minutes on 8
 threads from a clean clone.
 
-`make signoff` rebuilds everything from a clean build folder to GDS and the
-hand-off views, runs the whole sign-off command in both modes, and then the
-project's own checks: the setup slack of the eight recursion loops, the
+`make signoff` rebuilds everything from a clean build folder to the filled
+GDS and the hand-off views, runs the whole sign-off command in both modes,
+and then the project's own checks, each of which also runs on its bad
+inputs: the views read back (abstract LEF, Liberty against flat timing,
+netlist and chains), the setup slack of the eight recursion loops, the
 clock figures, the north pin order, the core utilization, the absence of
-TopMetal2, the four-state check and the scan shift simulation, and last the
-kit's extra DRC rules (`make drc-extra`). It runs outside CI (22 minutes on
-8 threads, and 40 more for the extra rules). `make handoff` builds the hand-off views alone.
+TopMetal2, the four-state check, the scan shift simulation, the supply
+current density and the timing with the fill's capacitance. It then lists
+the worst setup and hold endpoints, runs the kit's density rules
+(`make drc-density`) and last the kit's extra DRC rules (`make drc-extra`).
+It runs outside CI (79 minutes on 8 threads in run 10).
 
 | Target | Result |
 | --- | --- |
 | `make synth` | Netlist and cell count per unit |
 | `make place` | Floorplan, power grid, scan, placement, placed timing |
-| `make handoff` | Clock trees, routing, ECO, GDS, abstract LEF, Liberty per corner, SPEF, SDC, scan-inserted netlist, pin-order file, in `build/flow/final/` |
-| `make picture` | PNG of the routed layout |
+| `make handoff` | Clock trees, routing, ECO, fill, GDS, abstract LEF, Liberty per corner, SPEF, SDC, scan-inserted netlist, pin-order file, in `build/flow/final/`, then the views read back |
+| `make floorplan-picture`, `make picture` | PNG of the floorplan (the one above), PNG of the routed layout |
 | `make xcheck`, `make scan-sim` | Four-state check, scan shift simulation |
+| `make fill-timing`, `make current-density` | Timing with the fill's capacitance, supply current density |
+| `make drc-density`, `make drc-extra` | The kit's density rules, the kit's extra DRC rules |
 
 The build folder `build/` is meant to be a link to a scratch disk; it is
 never committed.
@@ -83,7 +103,8 @@ never committed.
 - The synthesis, place-and-route, simulation and equivalence tools. Which
   tool runs each step, their versions and options are in
   [tools/README.rst](tools/README.rst); nothing outside `tools/` names them.
-- OpenROAD (pictures) and KLayout with its Python module (GDS merge), the IHP
+- OpenROAD (pictures; OpenSTA links the hand-off netlist) and KLayout with its
+  Python module (GDS merge, metal fill), the IHP
   SG13G2 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`, Python 3 with
   NumPy, and pytest (which `.ci/run` installs when it is missing).
 
