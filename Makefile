@@ -33,15 +33,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One layout stage: flow/NAME.tcl, logged to build/flow/logs/NAME.log
+# One layout stage: flow/NAME.tcl (or the script given second), logged to NAME.log in build/flow/logs (or the
+# folder given third)
 define run_stage
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(or $(3),$(BUILD)/logs)
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	if $(PLACE_AND_ROUTE) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1; then \
+	if $(PLACE_AND_ROUTE) $(or $(2),flow/$(1).tcl) > $(or $(3),$(BUILD)/logs)/$(1).log 2>&1; then \
 		echo "stage $(1): $$(( $$(date +%s) - start )) s"; \
 	else \
-		tail -30 $(BUILD)/logs/$(1).log; echo "stage $(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+		tail -30 $(or $(3),$(BUILD)/logs)/$(1).log; echo "stage $(1) failed, see $(or $(3),$(BUILD)/logs)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -137,9 +138,50 @@ $(BUILD)/10_eco.odb: $(BUILD)/stamps/10_eco $(BUILD)/9_detail_route.odb
 
 eco: $(BUILD)/10_eco.odb
 
+# Release 1.1: an ECO on the routed release 1.0 database, in a folder of its own. The stages above stay as they
+# are, so that the base layout is rebuilt exactly; eco/eco1.tcl reads its last database and writes 11_eco1.odb.
+ECO1 := $(BUILD)/eco1
+ECO1_FILES := eco/eco1.tcl eco/eco1_timing.tcl eco/eco1_spares.tcl flow/capacitance_margin.tcl flow/routed_timing.tcl \
+	flow/scale_spef.py
+$(BUILD)/stamps/11_eco1: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$(BUILD)/10_eco.odb $(BUILD)/10_eco.slow.spef $(BUILD)/10_eco.fast.spef $(ECO1_FILES) $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(ECO1)/11_eco1.odb: export ECO_BUILD := $(ECO1)
+$(ECO1)/11_eco1.odb: $(BUILD)/stamps/11_eco1 $(BUILD)/10_eco.odb
+	$(call run_stage,eco1,eco/eco1.tcl,$(ECO1)/logs)
+	@sed -n '/^Before the ECO/,$$p' $(ECO1)/eco1_changes.txt | grep -E "^(Before|After|routed|capacitance|hold|Spare|spare|Cells|decoupling|router)"
+
+.PHONY: eco1
+eco1: $(ECO1)/11_eco1.odb
+
+# The layout that the views, the own checks and the rule runs below take: the base layout (release 1.0) or
+# the ECO's (make LAYOUT=eco1 ...). The views go to final/ in the layout's folder.
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
+LAYOUT_DIR := $(BUILD)
+LAYOUT_DB := $(BUILD)/10_eco.odb
+LAYOUT_SIGNOFF := $(TOP)
+FILL_DAMAGE := tests/cases/fill/wide_uncertainty.tcl
+else ifeq ($(LAYOUT),eco1)
+LAYOUT_DIR := $(ECO1)
+LAYOUT_DB := $(ECO1)/11_eco1.odb
+LAYOUT_SIGNOFF := $(TOP)_eco1
+# The ECO's own targets for the slow corner's setup slack with the fill: with 25 % more capacitance, and with
+# the fill extracted as grounded metal
+export FILL_MARGIN_TARGET := 0.40
+export FILL_GROUNDED_TARGET := 0.60
+FILL_DAMAGE := tests/cases/fill/eco1_wide_uncertainty.tcl
+else
+$(error LAYOUT is base or eco1)
+endif
+LOGS := $(LAYOUT_DIR)/logs
+export LAYOUT_DB
+# The layout that make handoff delivers: release 1.1 is the ECO's
+RELEASE_LAYOUT := eco1
+
 # Hand-off views: DEF, netlist, abstract LEF, constraints, pin order; Liberty and SPEF at each corner, each
 # written in a session that loads that corner alone; the GDS with the cells' and SRAMs' layouts merged in
-FINAL := $(BUILD)/final
+FINAL := $(LAYOUT_DIR)/final
+export FINAL_DIR := $(FINAL)
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_REFS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STREAM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -148,44 +190,46 @@ STREAM_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(KIT_REFS)/sg13g2_sram/gds/$(cell).gds)
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/stamps/final: $(BUILD)/10_eco.odb FORCE
-	$(call stamp,$(BUILD)/10_eco.odb flow/final.tcl $(FLOW_COMMON),$(PLACE_AND_ROUTE))
-$(FINAL)/$(TOP).def: $(BUILD)/stamps/final $(BUILD)/10_eco.odb
-	$(call run_stage,final)
-	@grep "^final:" $(BUILD)/logs/final.log
+$(LAYOUT_DIR)/stamps/final: $(LAYOUT_DB) FORCE
+	$(call stamp,$(LAYOUT_DB) flow/final.tcl flow/layout_views.tcl $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(FINAL)/$(TOP).def: $(LAYOUT_DIR)/stamps/final $(LAYOUT_DB)
+	$(call run_stage,final,,$(LOGS))
+	@grep "^final:" $(LOGS)/final.log
 
-$(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).def flow/timing_view.tcl flow/routed_timing.tcl flow/scale_spef.py
+$(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).def flow/timing_view.tcl flow/routed_timing.tcl flow/scale_spef.py flow/layout_views.tcl
 	@echo "timing view $*"
-	@VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/timing_view.tcl > $(BUILD)/logs/timing_view_$*.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
+	@VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
+		|| { tail -20 $(LOGS)/timing_view_$*.log; exit 1; }
 
-$(BUILD)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
+$(LAYOUT_DIR)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 	@echo "GDS"
 	@$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
-		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP) --out $@ > $(BUILD)/logs/stream_gds.log 2>&1 \
-		|| { tail -20 $(BUILD)/logs/stream_gds.log; exit 1; }
-	@cat $(BUILD)/logs/stream_gds.log
+		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP) --out $@ > $(LOGS)/stream_gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/stream_gds.log; exit 1; }
+	@cat $(LOGS)/stream_gds.log
 
 # Fill, in the GDS alone: Activ with GatPoly, Metal1 to Metal5 and TopMetal1. TopMetal2 stays empty for the
 # chip. The fill's metal shapes are listed for fill-timing.
 FILL_THREADS ?= 4
-FILL_SHAPES := $(BUILD)/$(TOP)_fill_shapes.txt
-$(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py
+FILL_SHAPES := $(LAYOUT_DIR)/$(TOP)_fill_shapes.txt
+$(FINAL)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP)_unfilled.gds flow/metal_fill.py
 	@echo "fill"
 	@$(KLAYOUT_PYTHON) flow/metal_fill.py --gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) \
-		--shapes $(FILL_SHAPES) > $(BUILD)/logs/metal_fill.log 2>&1 || { tail -20 $(BUILD)/logs/metal_fill.log; exit 1; }
-	@cat $(BUILD)/logs/metal_fill.log
+		--shapes $(FILL_SHAPES) > $(LOGS)/metal_fill.log 2>&1 || { tail -20 $(LOGS)/metal_fill.log; exit 1; }
+	@cat $(LOGS)/metal_fill.log
 
 HANDOFF_VIEWS := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 handoff-views: $(HANDOFF_VIEWS)
 
-handoff: handoff-views check-views
-	@ls $(FINAL)
+# Release 1.1: the ECO's views
+handoff:
+	$(MAKE) LAYOUT=$(RELEASE_LAYOUT) handoff-views check-views compare-abstracts
+	@ls $(BUILD)/$(if $(filter base,$(RELEASE_LAYOUT)),,$(RELEASE_LAYOUT)/)final
 
 # The views read back as a chip reads them: the abstract with the technology LEF, each Liberty view in a
 # boundary run against the flat timing of its corner, and the netlist linked, with its scan chains walked.
 # The netlist is linked in OpenSTA, whose log shows every link warning (tools/README.rst says why).
-VIEWS := build/views
+VIEWS := build/views$(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
 STA ?= sta
 LEF_VIEW_CHECK = $(PLACE_AND_ROUTE) flow/check_views_lef.tcl
 FLAT_VIEW_TIMING = $(PLACE_AND_ROUTE) flow/check_views_flat.tcl
@@ -236,7 +280,7 @@ test-views: check-views
 # Routed layout as a picture
 $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1600 \
-		$(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl > $(BUILD)/logs/layout_image_final.log 2>&1
+		$(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl > $(LOGS)/layout_image_final.log 2>&1
 	@echo "wrote $@"
 
 picture: $(FINAL)/$(TOP).png
@@ -248,7 +292,7 @@ FLOORPLAN_PICTURE_SCALE := 6
 $(FINAL)/$(TOP)_floorplan.png: $(FINAL)/$(TOP).def flow/floorplan_image.tcl flow/shrink_picture.py
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PPM=$(FINAL)/$(TOP)_floorplan.ppm \
 		IMAGE_WIDTH=$$((520 * $(FLOORPLAN_PICTURE_SCALE))) $(OPENROAD) -no_init -no_splash -exit flow/floorplan_image.tcl \
-		> $(BUILD)/logs/floorplan_image.log 2>&1 || { tail -5 $(BUILD)/logs/floorplan_image.log; exit 1; }
+		> $(LOGS)/floorplan_image.log 2>&1 || { tail -5 $(LOGS)/floorplan_image.log; exit 1; }
 	@$(PYTHON) flow/shrink_picture.py $(FINAL)/$(TOP)_floorplan.ppm $@ --factor $(FLOORPLAN_PICTURE_SCALE)
 	@rm $(FINAL)/$(TOP)_floorplan.ppm
 
@@ -272,12 +316,12 @@ GDS_LAYER_CHECK = $(KLAYOUT_PYTHON) flow/check_gds_layers.py
 
 own-checks: handoff-views
 	@status=0; \
-	$(RECURSION_CHECK) > $(BUILD)/logs/recursion_slack.log 2>&1 || status=1; \
-	grep -E "^(loop|recursion)" $(BUILD)/logs/recursion_slack.log || tail -5 $(BUILD)/logs/recursion_slack.log; \
-	$(CLOCK_CHECK) > $(BUILD)/logs/clock_figures.log 2>&1 || status=1; \
-	grep -E "^clock" $(BUILD)/logs/clock_figures.log || tail -5 $(BUILD)/logs/clock_figures.log; \
-	$(NORTH_PIN_CHECK) > $(BUILD)/logs/final_floorplan.log || status=1; \
-	grep -E "^FAIL|north pin order|floorplan check" $(BUILD)/logs/final_floorplan.log; \
+	$(RECURSION_CHECK) > $(LOGS)/recursion_slack.log 2>&1 || status=1; \
+	grep -E "^(loop|recursion)" $(LOGS)/recursion_slack.log || tail -5 $(LOGS)/recursion_slack.log; \
+	$(CLOCK_CHECK) > $(LOGS)/clock_figures.log 2>&1 || status=1; \
+	grep -E "^clock" $(LOGS)/clock_figures.log || tail -5 $(LOGS)/clock_figures.log; \
+	$(NORTH_PIN_CHECK) > $(LOGS)/final_floorplan.log || status=1; \
+	grep -E "^FAIL|north pin order|floorplan check" $(LOGS)/final_floorplan.log; \
 	$(UTILIZATION_CHECK) --def $(FINAL)/$(TOP).def || status=1; \
 	$(GDS_LAYER_CHECK) --gds $(FINAL)/$(TOP).gds --top $(TOP) || status=1; \
 	if [ $$status -ne 0 ]; then echo "own checks: failed"; exit 1; fi; echo "own checks: all pass"
@@ -285,12 +329,12 @@ own-checks: handoff-views
 # Each own check must fail on its bad input in tests/cases/
 test-own-checks: handoff-views
 	@status=0; \
-	if CHECK_DAMAGE=tests/cases/recursion/short_period.tcl $(RECURSION_CHECK) > $(BUILD)/logs/recursion_slack_test.log 2>&1; \
+	if CHECK_DAMAGE=tests/cases/recursion/short_period.tcl $(RECURSION_CHECK) > $(LOGS)/recursion_slack_test.log 2>&1; \
 		then echo "recursion slack: passed a bad input"; status=1; \
-		else echo "recursion slack: failed as it must: $$(grep -m1 '^recursion' $(BUILD)/logs/recursion_slack_test.log)"; fi; \
-	if CHECK_DAMAGE=tests/cases/clock/misplaced_sram_clock.tcl $(CLOCK_CHECK) > $(BUILD)/logs/clock_figures_test.log 2>&1; \
+		else echo "recursion slack: failed as it must: $$(grep -m1 '^recursion' $(LOGS)/recursion_slack_test.log)"; fi; \
+	if CHECK_DAMAGE=tests/cases/clock/misplaced_sram_clock.tcl $(CLOCK_CHECK) > $(LOGS)/clock_figures_test.log 2>&1; \
 		then echo "clock figures: passed a bad input"; status=1; \
-		else echo "clock figures: failed as it must: $$(grep -m1 '^clock figures' $(BUILD)/logs/clock_figures_test.log)"; fi; \
+		else echo "clock figures: failed as it must: $$(grep -m1 '^clock figures' $(LOGS)/clock_figures_test.log)"; fi; \
 	if $(NORTH_PIN_CHECK) --pin-order tests/cases/floorplan/swapped_pin_order.txt | grep "^FAIL north pin order" > /dev/null; \
 		then echo "north pins: failed as it must"; else echo "north pins: passed a bad input"; status=1; fi; \
 	if $(UTILIZATION_CHECK) --def tests/cases/utilization/no_rows.def > /dev/null; \
@@ -304,10 +348,10 @@ test-own-checks: handoff-views
 .PHONY: current-density test-current-density
 CURRENT_DENSITY_CHECK = $(PYTHON) flow/check_current_density.py
 current-density:
-	@mkdir -p build/power_check
+	@mkdir -p $(LAYOUT_DIR)/power_check
 	@status=0; $(CURRENT_DENSITY_CHECK) $(SIGNOFF_OUT)/ir $(addprefix --lef ,$(STREAM_LEFS)) \
-		> build/power_check/current_density.txt || status=1; \
-	cat build/power_check/current_density.txt; exit $$status
+		> $(LAYOUT_DIR)/power_check/current_density.txt || status=1; \
+	cat $(LAYOUT_DIR)/power_check/current_density.txt; exit $$status
 
 # The check must print the line that tests/cases/current_density/cases.txt names for each case
 test-current-density:
@@ -323,57 +367,110 @@ test-current-density:
 		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
 	done
 
-# Sign-off from a clean build: synthesis to GDS, the sign-off command over both modes, then the project's own
-# checks and simulations. Every part runs; any failure fails the target.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+# Sign-off from a clean build: synthesis to the base layout (release 1.0) and its ECO (release 1.1), with the
+# views of both; the sign-off command on the base and on the ECO configuration side by side; then the project's
+# own checks and simulations on the ECO's views, and the density and extra rules on its filled GDS. Every part
+# runs; any failure fails the target. SIGNOFF_FLAGS go to the ECO's run (the release's).
+SIGNOFF_OUT ?= build/signoff/$(LAYOUT_SIGNOFF)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := check-views test-views compare-abstracts test-compare-abstracts own-checks test-own-checks xcheck scan-sim \
+	current-density test-current-density worst-paths fill-timing test-fill-timing drc-density drc-extra
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) handoff-views
+	$(MAKE) LAYOUT=eco1 handoff-views
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	for step in check-views test-views own-checks test-own-checks xcheck scan-sim current-density \
-		test-current-density worst-paths fill-timing test-fill-timing drc-density drc-extra; do \
-		$(MAKE) $$step || { status=1; echo "signoff: $$step failed"; }; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & base=$$!; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS) \
+		> build/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; echo "sign-off of the base layout:"; cat build/signoff/$(TOP).log; \
+	wait $$eco || status=1; echo "sign-off of the ECO layout:"; cat build/signoff/$(TOP)_eco1.log; \
+	$(MAKE) LAYOUT=base worst-paths || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) LAYOUT=eco1 $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
 
-# Ten worst setup and hold endpoints of the sign-off run, with their path class
+# Ten worst setup and hold endpoints of the layout's sign-off run, with their path class
 worst-paths:
-	@$(PYTHON) flow/worst_endpoints.py --timing $(SIGNOFF_OUT)/timing/func > $(BUILD)/worst_endpoints.rst \
-		|| { cat $(BUILD)/worst_endpoints.rst; exit 1; }
-	@cat $(BUILD)/worst_endpoints.rst
+	@$(PYTHON) flow/worst_endpoints.py --timing $(SIGNOFF_OUT)/timing/func > $(LAYOUT_DIR)/worst_endpoints.rst \
+		|| { cat $(LAYOUT_DIR)/worst_endpoints.rst; exit 1; }
+	@cat $(LAYOUT_DIR)/worst_endpoints.rst
 
-# The kit's DRC with its extra rules on the final GDS, which the whole run leaves out (about 40 minutes)
+# The kit's DRC with its extra rules on the layout's final GDS, which the whole run leaves out (about 40 minutes)
 drc-extra: handoff-views
-	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_extra_drc
+	signoff run signoff/$(TOP)_extra_drc.toml -D final=$(FINAL) --only drc -j $(SIGNOFF_JOBS) \
+		--out build/signoff/$(LAYOUT_SIGNOFF)_extra_drc
 
-# The kit's density rules on the filled GDS. TopMetal2 is left to the chip, so its global density rule
+# The kit's density rules on the layout's filled GDS. TopMetal2 is left to the chip, so its global density rule
 # (TM2.c) fails here, and signoff/pending lists it.
 .PHONY: drc-density fill-timing
 drc-density: handoff-views
-	signoff run signoff/$(TOP)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_density
+	signoff run signoff/$(TOP)_density.toml -D final=$(FINAL) --only drc -j $(SIGNOFF_JOBS) \
+		--out build/signoff/$(LAYOUT_SIGNOFF)_density
 
 # Timing with the fill, which the extraction does not see: each corner and mode with the routed parasitics,
-# with every capacitance raised by the margin, and with the fill extracted as grounded metal
+# with every capacitance raised by the margin, and with the fill extracted as grounded metal. The ECO's
+# layout is held to its own targets at the slow corner (FILL_MARGIN_TARGET, FILL_GROUNDED_TARGET).
 fill-timing: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
 	@status=0; for corner in slow fast; do for mode in func shift; do \
-		log=$(BUILD)/logs/fill_timing_$${corner}_$$mode.log; \
-		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
-			> $$log 2>&1 || status=1; \
+		log=$(LOGS)/fill_timing_$${corner}_$$mode.log; \
+		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing \
+			$(PLACE_AND_ROUTE) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E "^(fill timing|grounded fill)" $$log || tail -5 $$log; \
 	done; done; exit $$status
 
-# The fill timing must fail where the margin takes the last of the slack
+# The fill timing must fail where the margin takes the last of the slack, and, where the layout has targets,
+# where the slack stays positive but falls below them
 .PHONY: test-fill-timing
 test-fill-timing: $(FINAL)/$(TOP)_slow.lib
-	@if CHECK_DAMAGE=tests/cases/fill/wide_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func $(PLACE_AND_ROUTE) \
-		flow/fill_timing.tcl > $(BUILD)/logs/fill_timing_test.log 2>&1; \
+	@if CHECK_DAMAGE=$(FILL_DAMAGE) FILL_CORNER=slow FILL_MODE=func FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing_test \
+		$(PLACE_AND_ROUTE) flow/fill_timing.tcl > $(LOGS)/fill_timing_test.log 2>&1; \
 		then echo "fill timing: passed a bad input"; exit 1; \
-	elif grep -q "negative worst slacks" $(BUILD)/logs/fill_timing_test.log; \
-		then echo "fill timing: failed as it must: $$(grep -m1 'negative worst' $(BUILD)/logs/fill_timing_test.log)"; \
-	else tail -5 $(BUILD)/logs/fill_timing_test.log; echo "fill timing: the test did not run"; exit 1; fi
+	elif grep -q "negative worst slacks" $(LOGS)/fill_timing_test.log; \
+		then echo "fill timing: failed as it must: $$(grep -m1 'negative worst' $(LOGS)/fill_timing_test.log)"; \
+	else tail -5 $(LOGS)/fill_timing_test.log; echo "fill timing: the test did not run"; exit 1; fi
+	@if [ -n "$(FILL_MARGIN_TARGET)" ]; then \
+		if CHECK_DAMAGE=tests/cases/fill/target_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func \
+			FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing_test $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
+			> $(LOGS)/fill_timing_target_test.log 2>&1; \
+			then echo "fill timing target: passed a bad input"; exit 1; \
+		elif grep -q "below its target" $(LOGS)/fill_timing_target_test.log \
+			&& ! grep -q "setup WNS *-" $(LOGS)/fill_timing_target_test.log; \
+			then echo "fill timing target: failed as it must: $$(grep -m1 'below its target' $(LOGS)/fill_timing_target_test.log)"; \
+		else tail -5 $(LOGS)/fill_timing_target_test.log; echo "fill timing target: the test did not fail at the target"; exit 1; fi; \
+	fi
+
+# The ECO's abstract against the base layout's: the same LEF but for what it holds of the inside (obstructions),
+# and the same pin-order file, so that release 1.1 drops into a chip built around release 1.0
+.PHONY: compare-abstracts test-compare-abstracts
+COMPARE_ABSTRACTS = $(PYTHON) flow/compare_abstracts.py
+compare-abstracts:
+	@if [ "$(LAYOUT)" = base ]; then echo "compare-abstracts: the base layout is the reference"; exit 0; fi; \
+	$(MAKE) LAYOUT=base $(BUILD)/final/$(TOP).def > /dev/null && \
+	$(COMPARE_ABSTRACTS) --reference $(BUILD)/final/$(TOP).lef --lef $(FINAL)/$(TOP).lef \
+		--reference-pins $(BUILD)/final/$(TOP)_north_pins.txt --pins $(FINAL)/$(TOP)_north_pins.txt
+
+# The comparison must fail on each case of tests/cases/abstracts/cases.txt, at the line that the case names
+test-compare-abstracts: $(FINAL)/$(TOP).def
+	@mkdir -p $(LAYOUT_DIR)/abstract_cases
+	@$(PYTHON) tests/cases/abstracts/make_cases.py --lef $(FINAL)/$(TOP).lef --pins $(FINAL)/$(TOP)_north_pins.txt \
+		--out $(LAYOUT_DIR)/abstract_cases
+	@grep -v '^#' tests/cases/abstracts/cases.txt | while IFS='|' read -r case expected; do \
+		case=$$(echo $$case); expected=$$(echo $$expected); \
+		if output=$$($(COMPARE_ABSTRACTS) --reference $(FINAL)/$(TOP).lef --lef $(LAYOUT_DIR)/abstract_cases/$$case.lef \
+			--reference-pins $(FINAL)/$(TOP)_north_pins.txt --pins $(LAYOUT_DIR)/abstract_cases/$$case.txt); then \
+			echo "$$case: the comparison passed a bad input"; exit 1; \
+		elif echo "$$output" | grep -q "^FAIL $$expected"; then \
+			echo "$$case: $$(echo "$$output" | grep -m1 "^FAIL $$expected" | cut -c1-150)"; \
+		else echo "$$case: failed, but not at '$$expected'"; echo "$$output" | tail -3; exit 1; fi; \
+	done
+	@if $(COMPARE_ABSTRACTS) --reference $(FINAL)/$(TOP).lef --lef $(LAYOUT_DIR)/abstract_cases/inside.lef \
+		--reference-pins $(FINAL)/$(TOP)_north_pins.txt --pins $(LAYOUT_DIR)/abstract_cases/inside.txt > /dev/null; \
+		then echo "inside: passed, as a change inside the block must"; \
+		else echo "inside: the comparison failed on a change inside the block"; exit 1; fi
 
 # CI: synthesis through global placement and scan stitching, then the gate on constraints, macros and supplies
 $(BUILD)/stamps/ci_checks: $(BUILD)/5_scan_stitch.odb FORCE

@@ -3,7 +3,7 @@
 set design sfbc_decoder
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
-set final $::env(FLOW_BUILD)/final
+source flow/layout_views.tcl
 set view [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$final/${design}_$corner.lib"}]
 set netlist $final/$design.v
 

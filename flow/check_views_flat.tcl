@@ -3,7 +3,7 @@
 source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_OUT)
-set final $build/final
+source flow/layout_views.tcl
 file mkdir $out
 
 # Corner: standard cells and SRAMs

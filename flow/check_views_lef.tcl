@@ -2,9 +2,10 @@
 
 set build $::env(FLOW_BUILD)
 set design sfbc_decoder
-set lef [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : "$build/final/$design.lef"}]
-set def_file $build/final/$design.def
-set pin_order_files [list flow/north_pin_order.txt $build/final/${design}_north_pins.txt]
+source flow/layout_views.tcl
+set lef [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : "$final/$design.lef"}]
+set def_file $final/$design.def
+set pin_order_files [list flow/north_pin_order.txt $final/${design}_north_pins.txt]
 
 # Pin plan of the floorplan document (section Pins): edge, layer and count of each group of ports
 set plan {

@@ -2,7 +2,8 @@
 
 set design sfbc_decoder
 set build $::env(FLOW_BUILD)
-set netlist [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$build/final/$design.v"}]
+source flow/layout_views.tcl
+set netlist [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$final/$design.v"}]
 set chain_list [expr {[info exists ::env(VIEW_CHAINS)] ? $::env(VIEW_CHAINS) : "$build/scan_chains.txt"}]
 set bench tests/scan/sfbc_decoder_scan_tb.sv
 set log $::env(VIEW_OUT)/netlist_link.log

@@ -3,8 +3,12 @@
 
 source flow/common.tcl
 source flow/clock_report.tcl
-load_clocked_stage 10_eco
-foreach corner {slow fast} { read_spef -corner $corner $build/final/${design}_$corner.spef }
+source flow/layout_views.tcl
+set ::clock_tree_built 1
+read_corner_views
+read_db $layout_db
+read_constraints
+foreach corner {slow fast} { read_spef -corner $corner $final/${design}_$corner.spef }
 
 # Bad cases for the test of this check change the layout or the limits here
 if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/routed_timing.tcl
+source flow/capacitance_margin.tcl
 set corner [expr {[info exists ::env(FILL_CORNER)] ? $::env(FILL_CORNER) : "slow"}]
 set mode [expr {[info exists ::env(FILL_MODE)] ? $::env(FILL_MODE) : "func"}]
 set out [expr {[info exists ::env(FILL_TIMING_OUT)] ? $::env(FILL_TIMING_OUT) : "$build/fill_timing"}]
@@ -12,11 +13,20 @@ file mkdir $out
 # capacitance of 95% of the nets by up to 22%, so the margin is 25%.
 set margin [expr {[info exists ::env(FILL_CAP_MARGIN)] ? $::env(FILL_CAP_MARGIN) : 0.25}]
 
+# A layout may have targets of its own for the slow corner's functional setup slack, in ns: with the
+# capacitance margin (FILL_MARGIN_TARGET) and with the fill extracted as grounded metal (FILL_GROUNDED_TARGET).
+# A slack below its target fails the check, as a negative one does.
+set targets {}
+foreach {parasitics variable} {margin FILL_MARGIN_TARGET grounded FILL_GROUNDED_TARGET} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { dict set targets $parasitics $::env($variable) }
+}
+
 # Corner: standard cells and SRAMs alone, as the sign-off times them
 lassign [dict get $corners $corner] cells macros
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach cell $macro_cells { read_liberty $sram_views/lib/${cell}_$macros.lib }
-read_db $build/10_eco.odb
+source flow/layout_views.tcl
+read_db $layout_db
 set ::clock_tree_built 1
 read_sdc_checked constraints/${design}_$mode.sdc
 
@@ -24,8 +34,9 @@ read_sdc_checked constraints/${design}_$mode.sdc
 if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }
 
 set misses 0
-proc report_fill_timing {parasitics} {
-    global corner mode misses
+set setup_slacks {}
+proc report_fill_timing {parasitics {kind {}}} {
+    global corner mode misses setup_slacks
     set figures {}
     foreach side {max min} {
         with_output_to_variable worst { report_worst_slack -$side -digits 3 }
@@ -36,33 +47,9 @@ proc report_fill_timing {parasitics} {
         lappend figures $slack $tns
         if {$slack < 0} { incr misses }
     }
+    if {$kind ne ""} { dict set setup_slacks $kind [lindex $figures 0] }
     puts [format "fill timing %s %s %-22s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f ns" \
         $corner $mode $parasitics {*}$figures]
-}
-
-# Every capacitance of a SPEF file raised by one factor: the nets' totals and each ground and coupling
-# capacitance; resistances stay
-proc scale_capacitance {source factor target} {
-    set reader [open $source]
-    set writer [open $target w]
-    set in_cap 0
-    while {[gets $reader line] >= 0} {
-        set words [regexp -all -inline {\S+} $line]
-        set head [lindex $words 0]
-        if {$head eq "*D_NET" && [llength $words] == 3} {
-            set line "*D_NET [lindex $words 1] [format %.6g [expr {[lindex $words 2] * $factor}]]"
-            set in_cap 0
-        } elseif {$head eq "*CAP"} {
-            set in_cap 1
-        } elseif {[string match {\**} $head]} {
-            set in_cap 0
-        } elseif {$in_cap && [string is integer -strict $head] && [llength $words] in {3 4}} {
-            set line "[join [lrange $words 0 end-1]] [format %.6g [expr {[lindex $words end] * $factor}]]"
-        }
-        puts $writer $line
-    }
-    close $reader
-    close $writer
 }
 
 # Each net's total wire capacitance in a SPEF file
@@ -80,14 +67,14 @@ proc net_capacitances {file} {
 }
 
 # The routed design's own parasitics
-set spef $build/final/${design}_$corner.spef
+set spef $final/${design}_$corner.spef
 read_spef $spef
 report_fill_timing routed
 
 # Every capacitance raised by the margin
 scale_capacitance $spef [expr {1.0 + $margin}] $out/${design}_${corner}_margin.spef
 read_spef $out/${design}_${corner}_margin.spef
-report_fill_timing [format "capacitance +%.0f%%" [expr {100 * $margin}]]
+report_fill_timing [format "capacitance +%.0f%%" [expr {100 * $margin}]] margin
 
 # The fill drawn as grounded metal and extracted with the wires, where the fill script listed its shapes
 # (FILL_SHAPES). Grounded fill takes more capacitance than the floating fill of the GDS.
@@ -130,11 +117,28 @@ if {[info exists ::env(FILL_SHAPES)] && $::env(FILL_SHAPES) ne ""} {
     exec python3 flow/scale_spef.py $out/${design}_grounded_fill.spef $scale \
         $out/${design}_${corner}_grounded_fill.spef
     read_spef $out/${design}_${corner}_grounded_fill.spef
-    report_fill_timing "grounded fill"
+    report_fill_timing "grounded fill" grounded
+}
+
+# The layout's own targets, at the slow corner in functional mode
+if {$corner eq "slow" && $mode eq "func"} {
+    dict for {kind target} $targets {
+        if {![dict exists $setup_slacks $kind]} {
+            puts "fill timing target: no $kind slack was found, the target of $target ns cannot be judged"
+            incr misses
+        } elseif {[dict get $setup_slacks $kind] < $target} {
+            puts [format "fill timing target: setup %.3f ns with the %s parasitics, below its target of %.2f ns" \
+                [dict get $setup_slacks $kind] $kind $target]
+            incr misses
+        } else {
+            puts [format "fill timing target: setup %.3f ns with the %s parasitics, target %.2f ns met" \
+                [dict get $setup_slacks $kind] $kind $target]
+        }
+    }
 }
 
 if {$misses} {
-    puts "fill timing $corner $mode: $misses negative worst slacks"
+    puts "fill timing $corner $mode: $misses negative worst slacks or missed targets"
     exit 1
 }
 puts "fill timing $corner $mode: every worst slack positive"

@@ -3,8 +3,8 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 read_corner_views
-read_db $build/10_eco.odb
-set final $build/final
+source flow/layout_views.tcl
+read_db $layout_db
 file mkdir $final
 
 write_def $final/$design.def
@@ -22,10 +22,13 @@ file copy -force $pin_order_file $final/${design}_north_pins.txt
 set cells 0
 set area 0.0
 set counts {}
+set decaps {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[string match sg13g2_fill_* $name] || [$master isBlock]} continue
+    # Decoupling cells are counted apart: they hold no logic
+    if {[string match sg13g2_decap_* $name]} { dict incr decaps $name; continue }
     incr cells
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     foreach {kind pattern} {delay sg13g2_dlygate* diode sg13g2_antennanp buffer sg13g2_buf_* inverter sg13g2_inv_*} {
@@ -33,3 +36,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts [format "final: %d standard cells, %.0f um2 (%s)" $cells $area $counts]
+if {[dict size $decaps]} { puts "final: decoupling cells $decaps" }

@@ -4,10 +4,11 @@
 source flow/common.tcl
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach cell $macro_cells { read_liberty $sram_views/lib/${cell}_slow_1p08V_125C.lib }
-read_db $build/10_eco.odb
+source flow/layout_views.tcl
+read_db $layout_db
 set ::clock_tree_built 1
 read_sdc_checked constraints/${design}_func.sdc
-read_spef $build/final/${design}_slow.spef
+read_spef $final/${design}_slow.spef
 
 # Bad cases for the test of this check damage the timing here
 if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }

@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/routed_timing.tcl
 set corner $::env(VIEW_CORNER)
-set final $build/final
+source flow/layout_views.tcl
 
 # Corner: standard cells, SRAMs and the extraction's scale
 set views {
@@ -14,7 +14,7 @@ set views {
 lassign [dict get $views $corner] cells macros scale
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 foreach cell $macro_cells { read_liberty $sram_views/lib/${cell}_$macros.lib }
-read_db $build/10_eco.odb
+read_db $layout_db
 
 # The written constraints without their driving cells, which would count a slow-corner buffer into every arc
 set handle [open $final/$design.sdc]

@@ -1,13 +1,9 @@
-# Settings shared by the main sign-off configuration and its extra-rules DRC run
+# Settings shared by the sign-off configurations of the base layout (release 1.0), the ECO layout (release
+# 1.1) and their DRC runs; each names its own layout under [files]
 design = "design.json"
 patience = 3
 # The register clock is the core clock divided by two, with rising edges aligned
 related_clocks = [["clk", "axil_clk"]]
-
-[files]
-synth = "build/flow/synth/sfbc_decoder.v"
-def = "build/flow/final/sfbc_decoder.def"
-gds = "build/flow/final/sfbc_decoder.gds"
 
 # Modes
 [[mode]]
