@@ -8,13 +8,16 @@ pins, power grid and scan chains are all made by the scripts in ``flow/``
 from the synthesized netlist, and ``flow/settings.tcl`` holds every number that
 they use. This page derives those numbers.
 
-The outline and the figures from the clock trees on come from the clean
-``make signoff`` at commit d608945 (run 4 in ``runs/``), whose layout passed
-the sign-off. The placement figures come from an earlier clean run of
+The page describes release 1.0. Unless a figure names another run, it comes
+from the release run, run 10: a clean ``make signoff`` at commit 9b30cc7 whose
+layout passed the sign-off (run record "Run 10: release 1.0"). Two earlier
+runs decided the floorplan, and their figures are kept where they did so,
+each naming its run. The outline was sized on the synthesis of run 4 (commit
+d608945) and frozen with the RTL. The placement was set up on run P, a clean
 ``make ci-flow place image equivalence`` on the RTL as it stood while the
-units were still being written (55,817 logic cells after synthesis), and are
-kept because they decided the floorplan. The SRAM timing rests on the kit's
-Liberty views.
+units were still being written (55,817 logic cells after synthesis, run
+record "Synthesis and placement before the routed runs", section "Placed
+run"). The SRAM timing rests on the kit's Liberty views.
 
 Outline
 -------
@@ -22,31 +25,39 @@ Outline
 The core is sized for a starting utilization of 52 %, counted as the
 synthesized standard cells plus the macros over the core, at an aspect ratio
 of 1.6. Synthesis gives the cell area; the macro area is that of the LEFs.
+Run 10 places the core that was sized on run 4.
 
-=================================== ==================
-Item                                Figure
-=================================== ==================
-Standard cells (synthesis)          913,086 um2
-Channel grids, 4 x 416.64 x 191.34  318,874 um2
-Symbol buffer, 3 x 784.48 x 191.34  450,313 um2
-Core needed at 52 %                 3,235,140 um2
-Core, whole sites and rows          2275.20 x 1425.06 um
-Die (margins 10.08 and 11.34 um)    2295.36 x 1447.74 um
-Starting utilization                51.9 %
-Placed, after scan, tree and repair 59.0 %
-=================================== ==================
+=================================== ===================== =====================
+Item                                Run 4 (outline sized) Run 10 (release 1.0)
+=================================== ===================== =====================
+Standard cells after synthesis      913,086 um2           906,833 um2
+Channel grids, 4 x 416.64 x 191.34  318,874 um2           318,874 um2
+Symbol buffer, 3 x 784.48 x 191.34  450,313 um2           450,313 um2
+Core needed at 52 %                 3,235,140 um2         outline frozen
+Core, whole sites and rows          2275.20 x 1425.06 um  2275.20 x 1425.06 um
+Die (margins 10.08 and 11.34 um)    2295.36 x 1447.74 um  2295.36 x 1447.74 um
+Starting utilization                51.9 %                51.7 %
+Placed cells, cell area             67,244, 1,142,932 um2 67,125, 1,139,349 um2
+Placed utilization                  59.0 %                58.86 %
+=================================== ===================== =====================
+
+The placed figures count the cells after scan, clock trees and repair, with
+the fill cells left out, and the utilization counts them with the macros
+(769,187 um2) over the core.
 
 The core height is rounded up to whole rows (3.78 um) and the width to whole
 sites (0.48 um). The die margins are also whole sites and rows, so that the
 rows start on the die's grid and the routing tracks (0.48 um in x, 0.42 um in
 y on Metal1 to Metal5) meet the cell pins. The scan flops (64 um2 against
 49 um2 for a plain flop), the port buffers, tie cells, clock trees and repair
-buffers add the 7 % between the two utilizations.
+buffers add the 7 % between the two utilizations (51.7 % to 58.86 % in
+run 10).
 
 The outline followed each synthesis until the RTL freeze. It is now frozen:
 ``core_width`` and ``core_height`` stand in ``flow/settings.tcl``, and the
 floorplan check no longer holds the starting utilization to 52 % once they
-are set.
+are set. The synthesis of run 10 came out 0.7 % smaller in cell area than that
+of run 4, so it starts at 51.7 %.
 
 Macros
 ------
@@ -75,21 +86,24 @@ Each macro has a halo of 30 um on its pin side and 2 um elsewhere, both as hard
 placement blockages. The rows are cut 2 um around every macro. The kit's cells
 have their well ties inside, so no tap cells are placed. A gap of less
 than 40 um between two halos, or between a halo and the core edge, would choke
-its wires and is blocked as well. In this run the pockets above and below
-bank 2 are 94 um high, so none was needed; a smaller outline closes them.
+its wires and is blocked as well. In run 10 the pockets above and below
+bank 2 are 95.9 and 98.0 um high between the halos, so none was needed; a
+smaller outline closes them.
 
 The arrangement fits when the core is at least as high as two macro rows, the
 upright bank and two pin-side halos:
 2 x 191.34 + 784.48 + 2 x 30 = 1227.2 um. This core is 1425.1 um high, and
-bank 2 is centred in the space that is left. The windows between the macros
-take the pins:
+bank 2 is centred in the space that is left, to the nearest row. The windows
+between the macros take the pins. The north and south windows are measured
+between the macros, the west window between their pin-side halos, where the
+pin placement puts the pins:
 
 ======================= ============ ======
-Window                  Width        Pins
+Window                  Run 10       Pins
 ======================= ============ ======
-North, banks 0 and 1    702.9 um     140
-South, grid pairs       605.3 um     227
-West, bank 0 and grids  978.6 um     102
+North, banks 0 and 1    706.2 um     140
+South, grid pairs       608.6 um     227
+West, bank 0 and grids  982.4 um     102
 ======================= ============ ======
 
 Pins
@@ -109,18 +123,19 @@ input stream's ``tdata``, ``tuser`` (both from bit 0 up), ``tlast``,
 ``tvalid`` and ``tready``, then the output stream's ``tvalid``, ``tready``,
 ``tlast``, ``tuser`` and ``tdata``, again from bit 0 up. The pin placement
 reads this file and spreads the 140 pins evenly over the north window
-(4.99 um apart), and the floorplan check compares the layout with it bit for
-bit. The west and south pins are placed by wire length inside their windows.
+(5.02 um apart in run 10, each pin then snapped to a routing track), and the
+floorplan check compares the layout with it bit for bit. The west and south
+pins are placed by wire length inside their windows.
 
 Power grid
 ----------
 
 The standard cells take VDD and VSS on Metal1 rails, 0.44 um wide along each
 row boundary. TopMetal1 straps, 4 um wide, alternate VDD and VSS every 37.8 um
-(75.6 um per pair) over the whole core, with a via stack down to every rail
-they cross. These straps are the block's VDD and VSS pins, so the chip feeds
-them from above, and nothing of the block is drawn on TopMetal2. Signals route
-on Metal1 to Metal5.
+(75.6 um per pair) over the whole core, 30 for VDD and 29 for VSS, with a via
+stack down to every rail they cross. These straps are the block's VDD and VSS
+pins, so the chip feeds them from above, and nothing of the block is drawn on
+TopMetal2. Signals route on Metal1 to Metal5.
 
 Each SRAM has its supply pins on Metal4: VSS! over its whole height, VDDARRAY!
 above a band of 38.8 um next to the pin row, and VDD! in that band alone
@@ -148,8 +163,8 @@ connect those rails, so Metal5 is used over the macros only.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification allows 3 % per rail, 36 mV of the typical 1.2 V supply, as
-the sign-off computes it. Because the TopMetal1 straps are the block's pins,
+The specification's limit is 3 % per rail, 36 mV of the typical 1.2 V supply,
+as the sign-off computes it. Because the TopMetal1 straps are the block's pins,
 the drop inside the block is that of the rails and their via stacks. A VDD
 rail is fed from both ends by straps 75.6 um apart and carries the current of
 one row height (3.78 um), so for a current density *j* the worst point of a
@@ -160,10 +175,43 @@ rail drops
   of cut arrays: *j* x 3.78 x 75.6 x 10 ohm = *j* x 2858 ohm um2
 
 so about *j* x 3700 ohm um2 in all. At 0.1 W/mm2 in the cell area
-(*j* = 8.3e-8 A/um2) that is 0.3 mV, or 0.03 %. The budget is met a hundred
-times over, which leaves nearly all of the 3 % to the chip's grid above the
-pins; the two levels' drops add. This is a hand estimate: the sign-off's drop
-analysis needs the routed layout and the workload's power, and has not run.
+(*j* = 8.3e-8 A/um2) that is 0.3 mV, or 0.03 %. This hand estimate is what the
+grid was planned on.
+
+The sign-off's drop analysis ran in run 10 on the routed layout, with the power
+of every cell and SRAM from the sustained workload (58.2 mW at the typical
+corner). It is static, with ideal supplies at the block's pins: each net is held
+at its voltage over all of its TopMetal1 pin straps, 30 for VDD and 29 for VSS,
+along their whole length over the core, and the grid below them is solved down
+to the supply pins of the cells and SRAMs. The straps themselves therefore show
+no drop here.
+
+===== ================= =========== ==========================
+Net   Worst drop        Mean drop   Worst point
+===== ================= =========== ==========================
+VDD   0.454 mV, 0.038 % 0.095 mV    (1446.9, 915.1) um
+VSS   0.568 mV, 0.047 % 0.097 mV    (1417.6, 918.3) um
+===== ================= =========== ==========================
+
+The worst drop is 0.047 % (0.568 mV, on VSS) against the limit of 3 %. Both
+worst points lie on the rails of one row east of the middle, each within
+about 10 um of one of the largest clock buffers (``sg13g2_buf_16``, 27 and
+50 uW in the workload, where the median cell draws 0.15 uW). At the mean
+density of the cells (42.1 mW, the total less the SRAMs' 16.1 mW, in 1.14 mm2
+of cells, so 0.037 W/mm2) the hand estimate gives 0.11 mV, which is of the
+order of the mean drop. The two levels' drops add, so the chip's grid down to
+the block's pins can take up to 2.95 % of the 3 %.
+
+The same analysis gives the current in every piece of the grid, and
+``flow/check_current_density.py`` (``make current-density``) holds it to the
+kit's limits (SG13G2 Process Specification, section "Maximum Current
+Densities", given there for 105 C and used unchanged at 125 C). In run 10 the
+worst ratio was 0.119, on a Metal1 VSS rail at (1468.3, 918.5) um, on the same
+row where the rail meets a VSS strap: 0.0525 mA in the 0.44 um rail against
+1 mA/um. The via stacks, the SRAM pins on Metal4 and the Metal5 straps over
+the macros stayed at 0.011 or below. TopMetal1 is not judged, since the
+analysis feeds it along its whole length. The integration notes, section
+"Power", give the figures of every layer.
 
 Scan
 ----
@@ -176,20 +224,21 @@ into vertical strips of equal count, and each chain runs up the west half of
 its strip and down the east half, so it starts and ends near the south edge
 where the scan ports are.
 
-======== ================== ====== ===============
-Domain   Ports              Chains Flops per chain
-======== ================== ====== ===============
-clk      ``scan_in[7:0]``   8      1,113 to 1,115
+======== ================== ====== =========================
+Domain   Ports              Chains Flops per chain, run 10
+======== ================== ====== =========================
+clk      ``scan_in[7:0]``   8      1,115 or 1,116
 axil_clk ``scan_in[8]``     1      264
-======== ================== ====== ===============
+======== ================== ====== =========================
 
 The first stage of each reset synchronizer (its data comes from the reset
 port, and it feeds one flop) is stitched straight in front of its second
 stage, so no chain ends on it. The 173 clock gates take ``scan_en`` as their
 test enable, so they pass the clock while shifting. ``scan_en`` then reaches
-some 9,350 pins and is buffered into a tree within the kit's fanout limit of 8
-(largest fanout 8, 17 levels, in this run). The RTL ties ``scan_out`` low;
-stitching replaces each tie cell by the chain's last flop.
+some 9,360 pins (9,185 flops and 173 clock gates in run 10) and is buffered
+into a tree within the kit's fanout limit of 8 (largest fanout 8 over 14
+levels in run 10). The RTL ties ``scan_out`` low; stitching replaces each tie
+cell by the chain's last flop.
 
 Clocks
 ------
@@ -200,9 +249,9 @@ path. Both enter on the west edge. The trees are built in the clock tree stage
 after placement, to the following plan:
 
 - Leaves of at most 8 sinks, since the kit's Liberty limits every net,
-  clock nets included, to a fanout of 8. ``clk`` reaches 8,912 flops, 173
-  clock gates and 7 macros (five buffer levels at least), ``axil_clk`` 264
-  flops (three levels).
+  clock nets included, to a fanout of 8. ``clk`` reaches 8,921 flops, 173
+  clock gates and 7 macros in run 10 (five buffer levels at least, 9 to 11
+  in that run), ``axil_clk`` 264 flops (three levels).
 - Both trees end at the same insertion delay. The shorter ``axil_clk`` tree
   gets the difference as delay at its root, so that the register-clock paths
   between the two domains see no more skew than a path inside one domain.
@@ -233,22 +282,28 @@ At placement the clocks are still ideal, with the constraints of the
 functional mode (scan enable left free, so that the scan paths are timed too),
 the 5 % derates and the slow corner with placement parasitics.
 
-=========================== ============
-Figure                      Value
-=========================== ============
-Worst setup slack           +1.195 ns
-Total negative slack        0
-Worst path                  bank 1 read data to its capture register
-=========================== ============
+=========================== ================== ================================
+Figure                      Run P              Run 10
+=========================== ================== ================================
+Worst setup slack           +1.195 ns          +0.734 ns
+Total negative slack        0                  0
+Worst path                  bank 1 read data   time interpolator's weight
+                            to its capture     register to its weighted
+                            register           differences
+=========================== ================== ================================
 
-The worst path is an SRAM read: 6.6 ns of clock to output, then the wire to a
-register at the pin row, which keeps 1.2 ns here.
+In run P the worst path was an SRAM read: 6.6 ns of clock to output, then the
+wire to a register at the pin row, which kept 1.2 ns. In run 10 the weight
+register of the time interpolator comes first, since it drives every product
+of the eight interpolations through a chain of single-drive buffers (run
+record "Run 10: release 1.0", section "Worst paths"). The SRAM reads follow
+it at +0.771 ns, from a channel grid to its capture register.
 
-Run times on 8 threads: synthesis 10 s, the counting build 5 s, floorplan,
-scan swap and power grid 1 s together, global placement 5 s, stitching and
-repair 1 s, legal placement and timing 1 s, the CI gate under 1 s, the
-equivalence proof of the stitched netlist 20 s and the sign-off's early run
-54 s.
+Run times on 8 threads in run P: synthesis 10 s, the counting build 5 s,
+floorplan, scan swap and power grid 1 s together, global placement 5 s,
+stitching and repair 1 s, legal placement and timing 1 s, the CI gate under
+1 s, the equivalence proof of the stitched netlist 20 s and the sign-off's
+early run 54 s.
 
 Checks
 ------
@@ -262,16 +317,17 @@ the targets of this page: utilization, aspect, macro places and orientations,
 keep-outs, pin edges and layers, the north order, the chains of each domain,
 the scan enable tree and the layers. ``make test-ci-checks`` and
 ``make test-check-floorplan`` run both on the bad inputs in ``tests/cases/``,
-where each must fail at the check that the case names. In this run both passed
-on the layout and failed on every bad input.
+where each must fail at the check that the case names. In run P both passed
+on the layout and failed on every bad input. In run 10 the floorplan check
+also passed on the final DEF, with all targets met.
 
 ``make equivalence`` proves the stitched netlist equal to the RTL with scan
-enable held low and the scan outputs left out (20 s, equivalent).
+enable held low and the scan outputs left out (20 s, equivalent, in run P).
 Every value of the RTL is defined, so the proof runs with no don't-care
 value, and the script refuses RTL that leaves one open (``make
 test-open-value``). ``make test-equivalence`` shows the proof failing on a
 netlist with one wrong tie cell. ``make early`` passed the sign-off's constraint checks
-(lock, sdc, constrained, exceptions) on the placed DEF in both modes.
+(lock, sdc, constrained, exceptions) on the placed DEF in both modes in run P.
 
 Clock trees
 -----------
@@ -281,19 +337,21 @@ go in first (``buffer_ports``), so that each port that switches meets one
 buffer, as the sign-off asks. The SRAM clock pins are taken off, the builder
 makes leaves of 8 sinks at most, and the SRAMs are hung back on as above.
 Without a fixed buffer distance the builder buffers the long way from the west
-ports itself; a distance of 100 um gave paths of 27 to 32 cells and a later
-tree. ``axil_clk`` then gets buffers after its port, one at a time, until its
-mean arrival meets that of ``clk`` at the slow corner. The constraints are read
+ports itself; in a trial that is not in the run table, a distance of 100 um
+gave paths of 27 to 32 cells and a later tree. ``axil_clk`` then gets buffers
+after its port, one at a time, until its mean arrival meets that of ``clk``
+at the slow corner (16 buffers in run 10). The constraints are read
 again with ``clock_tree_built`` set, so the port delays count from the new mean
 arrival, and setup and hold are repaired. Hold repair may use the delay cells
 and keeps 0.1 ns in hand.
 
 Synthesis and repair lead the constant RESET_B of the registers without reset
-from a few tie cells through buffers and inverters. After repair one such net
-ran from the combiner to three SRAM pin rows, and the sign-off's timer gave
-its far pins 3.07 ns of slew against a limit of 2.51 ns. The stage therefore
-gives every constant load a tie cell near it (at most 8 loads within a square
-of 30 um) and removes the cells behind the old ties.
+from a few tie cells through buffers and inverters. In run 1 one such net ran
+from the combiner to three SRAM pin rows after repair, and the sign-off's
+timer gave its far pins 3.07 ns of slew against a limit of 2.51 ns. The stage
+therefore gives every constant load a tie cell near it (at most 8 loads within
+a square of 30 um) and removes the cells behind the old ties. In run 10 that
+was 9,007 loads on 1,922 tie cells, with 2,116 cells removed.
 
 ``flow/clock_report.tcl`` measures the trees: the arrival at every register
 clock pin midway between early and late, as the port budgets count it, the
@@ -304,24 +362,33 @@ runs the same figures on the final layout with its extracted parasitics
 (``flow/clock_figures.tcl``):
 
 =============================== ================== ==================
-Figure (final layout)           slow corner        fast corner
+Figure (final layout, run 10)   slow corner        fast corner
 =============================== ================== ==================
-``clk`` insertion delay         1.665 to 1.877 ns  0.667 to 0.739 ns
-``clk`` mean arrival, skew      1.757 ns, 0.212 ns 0.704 ns, 0.073 ns
-``axil_clk`` insertion delay    1.882 to 1.891 ns  0.792 to 0.797 ns
-``axil_clk`` against ``clk``    +0.129 ns          +0.091 ns
-Port registers, widest offset   -0.092 ns          -0.033 ns
-SRAMs ahead of capture regs.    0.451 to 0.646 ns  0.188 to 0.262 ns
+``clk`` insertion delay         1.770 to 1.974 ns  0.693 to 0.774 ns
+``clk`` mean arrival, skew      1.880 ns, 0.204 ns 0.739 ns, 0.081 ns
+``axil_clk`` insertion delay    2.057 to 2.070 ns  0.868 to 0.871 ns
+``axil_clk`` against ``clk``    +0.183 ns          +0.131 ns
+Port registers, widest offset   -0.096 ns          -0.038 ns
+SRAMs ahead of the mean         0.470 to 0.680 ns  0.186 to 0.278 ns
+SRAMs ahead of capture regs.    0.500 to 0.693 ns  0.205 to 0.273 ns
 Largest clock net fanout        8                  8
-Largest clock pin slew          0.158 ns           (both corners)
+Largest clock pin slew          0.152 ns           (both corners)
 =============================== ================== ==================
 
+The second SRAM row counts from the earliest of the registers that capture
+each SRAM's read data. The sign-off's clock check measures the same trees in
+its own way. In run 10 it gives mean arrivals of 1.917 ns for ``clk`` and
+2.062 ns for ``axil_clk`` at the slow corner, the figures of the integration
+notes, with a clock skew of 0.185 ns and the port registers within 0.095 ns
+of the mean.
+
 The SRAMs hang three or four levels above the leaves of their capture
-registers, since the nets between are full or lie behind the capture clock
-gate, so they are clocked about 0.5 ns early at the slow corner. That leaves
+registers (four for the buffer banks and three for the channel grids in
+run 10), since the nets between are full or lie behind the capture clock
+gate, so they are clocked 0.5 to 0.7 ns early at the slow corner. That leaves
 the read path its time and the SRAM inputs most of their hold, and costs the
-address and data paths into the SRAMs 0.5 ns of setup, of which they have
-several nanoseconds.
+address and data paths into the SRAMs as much of their setup, of which they
+have several nanoseconds.
 
 The window for the port registers is 0.5 ns for ``clk`` and 0.52 ns for
 ``axil_clk`` (3 % of the period or 500 ps, the block having macros). The stage
@@ -332,16 +399,17 @@ Hold cells
 ~~~~~~~~~~
 
 ================================= ============================================
-Step                              Cells
+Step (run 10)                     Cells
 ================================= ============================================
-After the tree (placement RC)     224: 126 delay cells, 98 buffers
-On the global routes              34
+After the tree (placement RC)     171: 4 during setup repair, then 129 delay
+                                  cells and 38 buffers
+On the global routes              48
 ECO on the extracted routes       none needed
 ================================= ============================================
 
-That is 258 cells, well below the 700 to 1,400 planned under DR-8, because
-the SRAMs are clocked about 0.5 ns ahead of the registers that launch into
-them. The final netlist holds 128 delay cells.
+That is 219 cells, well below the 700 to 1,400 planned under DR-8, because
+the SRAMs are clocked 0.5 to 0.7 ns ahead of the registers that launch into
+them. The final netlist holds 130 delay cells.
 
 Routing
 -------
@@ -357,23 +425,41 @@ fill cells only (the kit's decap cells break rule M1.b). Detailed routing then
 cures the remaining antennas with jumpers.
 
 =============================== =============================================
-Figure                          Value
+Figure (run 10)                 Value
 =============================== =============================================
-Global route overflow           9 gcell edges first, 3 after hold repair,
-                                each with free tracks; the tightest area is
-                                96 % full
-Wire length, vias               3,756,848 um, 501,650
+Global route overflow           4 gcell edges after global routing, 2 after
+                                hold repair, each with free tracks; the
+                                tightest area is 92 % full
+Wire length, vias               3,798,051 um, 502,788
 Router violations               0
-Setup, slow / fast              +1.094 ns / +3.105 ns, no negative slack
-Hold, slow / fast               +0.219 ns / +0.053 ns
-Standard cells, area            67,244, 1,142,932 um2 (fill left out)
+Setup, slow / fast              +0.434 ns / +2.938 ns, no negative slack
+Hold, slow / fast               +0.298 ns / +0.083 ns
+Standard cells, area            67,125, 1,139,349 um2 (fill left out)
 =============================== =============================================
 
-The congestion picture (``make congestion``) shows the demand highest in the
-combiner, east of the middle, and along the pin rows of the south grids. No
-gcell is over its capacity there. The worst paths come from the routes'
-extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88
-(fast) as the sign-off does.
+The wire of run 10 by layer:
+
+========== ============== =========
+Layer      Wire length    Share
+========== ============== =========
+Metal1     79,970 um      2.1 %
+Metal2     852,334 um     22.4 %
+Metal3     1,330,010 um   35.0 %
+Metal4     814,396 um     21.4 %
+Metal5     721,341 um     19.0 %
+TopMetal1  0              0
+TopMetal2  0              0
+========== ============== =========
+
+In run 4 the congestion picture (``make congestion``) showed the demand
+highest in the combiner, east of the middle, and along the pin rows of the
+south grids, with no gcell over its capacity there. In run 10 the two gcell
+edges left over their adjusted capacity lie east of the middle as well, at
+(1541, 713) and (1771, 1008) um. The slacks above are the flow's own, after
+detailed routing, from the routes' extraction with the kit's nominal rules,
+scaled by 1.12 (slow) and 0.88 (fast) as the sign-off does. The sign-off's
+timing of the same layout gives +0.519 ns of setup slack at the slow corner
+and +0.063 ns of hold slack at the fast corner.
 
 ECO
 ---
@@ -383,9 +469,11 @@ repairs what is left: setup, slew, load and fanout, and hold below 30 ps. Cells
 that the repair did not change stay locked while the rows are legalized, the
 nets of new, resized or moved cells lose their wires and are routed again, and
 the rows are filled. With nothing to repair it writes the routed design on
-unchanged, as in this run. In an earlier run, with the SRAMs clocked only
-0.15 ns early, it added 84 hold cells at the SRAM inputs, where the detailed
-routes had taken the fast corner's hold to +0.002 ns.
+unchanged, as in run 10, where it found +0.434 ns of setup, +0.083 ns of hold
+and no slew, load or fanout miss. In a trial that is not in the run table,
+with the SRAMs clocked only 0.15 ns early, it added 84 hold cells at the SRAM
+inputs, where the detailed routes had taken the fast corner's hold to
++0.002 ns.
 
 Hand-off views
 --------------
@@ -397,7 +485,8 @@ File                                Content
 =================================== =========================================
 ``sfbc_decoder.def``                Routed layout, read by the sign-off
 ``sfbc_decoder.gds``                Layout with the kit's cells and both
-                                    SRAMs merged in (KLayout)
+                                    SRAMs merged in (KLayout), then metal
+                                    fill
 ``sfbc_decoder.v``                  Netlist without fill cells
 ``sfbc_decoder.lef``                Abstract view
 ``sfbc_decoder_CORNER.lib``         Timing view of one corner (slow,
@@ -427,21 +516,24 @@ which is met trivially without TopMetal2). ``make test-own-checks`` shows each
 failing on its bad input in ``tests/cases/``.
 
 =================================== =========================================
-Check                               Result on the final layout
+Check                               Result on the final layout, run 10
 =================================== =========================================
-Recursion slack, slow corner        +2.020 to +2.525 ns, all eight positive
+Recursion slack, slow corner        +2.147 to +2.574 ns, all eight positive
 North pins                          140 pins equal to the file, bit for bit
-Core utilization                    58.97 %
+Core utilization                    58.86 %
 TopMetal2                           no shape; TM2.bR met trivially
 =================================== =========================================
 
-Run times on 8 threads: the clock tree stage 20 s, global routes 6 s,
-detailed routes and extraction 30 s (14 s of routing), the ECO stage 5 s with
-nothing to repair and 25 s with 84 hold cells, the hand-off views 40 s, and
-the whole sign-off 20 minutes.
+Run 10 took 9 minutes on 8 threads from synthesis to the filled GDS and the
+views, with 6 s for the clock tree builder and 12 s for the detailed router,
+and then 23 minutes for the sign-off command.
 
-Not run here
-------------
+Not run in release 1.0
+----------------------
 
-The density rules and the kit's extra DRC rules were not run (see the run
-records in ``runs/``). The SRAM timing rests on the kit's Liberty views.
+The drop analysis is static, and no dynamic drop analysis was run. Current
+density is checked on the supply grid only, as average current. The SRAM
+timing rests on the kit's Liberty views. The density rules and the kit's extra
+DRC rules did run on the filled GDS of run 10 (run record "Run 10: release
+1.0", section "Sign-off"). The extra rules passed, and density passed on every
+layer but TopMetal2, which the chip fills.
