@@ -28,25 +28,6 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 foreach corner {slow fast} { read_spef -corner $corner $build/10_eco.$corner.spef }
 set block [ord::get_db_block]
 
-# Paths that bind
-eco::say "Before the ECO"
-set routed_ends [eco::window_paths "routed parasitics" $window]
-set before_routed {}
-foreach end $routed_ends {
-    foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-            dict set before_routed [get_full_name $pin] [eco::pin_slack $pin]
-        }
-    }
-}
-scale_capacitance $build/10_eco.slow.spef [expr {1.0 + $margin}] $eco_build/10_eco.slow_margin.spef
-read_spef -corner slow $eco_build/10_eco.slow_margin.spef
-set margin_ends [eco::window_paths [format "capacitance +%.0f%%" [expr {100 * $margin}]] $window]
-set stages [eco::path_stages [list {*}$routed_ends {*}$margin_ends]]
-eco::say [format "hold: worst %.3f ns at the fast corner" [eco::worst_hold]]
-eco::say "[dict size $stages] cells lie on these paths"
-
 # Cells before the changes
 proc cell_states {} {
     set states {}
@@ -57,50 +38,127 @@ proc cell_states {} {
 }
 remove_fillers
 set before_states [cell_states]
-global_route -start_incremental
 
-# Buffer trees of timing repair on these paths
-# Decisions are taken with the margin's parasitics, where the targets are tightest.
-set roots {}
-dict for {name pin} $stages {
-    set inst [eco::inst $name]
-    if {![eco::is_repair_buffer $inst]} continue
-    if {[eco::master $inst] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
-    set root [eco::tree_root $inst]
-    dict set roots [$root getName] $root
-}
-set tree_roots {}
-set tree_cells {}
-dict for {name root} $roots {
-    lassign [eco::tree_below $root] buffers leaves
-    if {[llength $leaves] < $eco::min_tree_loads} continue
-    lappend tree_roots $root
-    foreach buffer $buffers { lappend tree_cells [$buffer getName] }
-    set driver [eco::driver_iterm $root]
-    if {$driver ne "NULL"} { lappend tree_cells [[$driver getInst] getName] }
-}
-eco::say "\nBuffer trees: [llength $tree_roots] to rebuild"
-
-# Sizes along the paths
-# This comes first, while every net still has its routed parasitics.
-eco::say "\nSizes along the paths"
-eco::size_along $stages $tree_cells
-
-set index 0
-foreach root $tree_roots {
-    eco::rebuild_tree $root $index
-    incr index
+# Legal places for the cells that are new or changed since STATES, with the others locked; the nets of
+# those cells lose their wires. Returns the nets.
+proc place_changed {states} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states $name] && [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states $name]
+            && [dict get $states $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return $touched
 }
 
-# Long wires on cells without a larger size
-eco::say "\nBuffers at long wires"
-eco::buffer_long_wires $stages $tree_cells
+proc route_changed {report} {
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set handle [open $report]
+    set violations [regexp -all {violation type} [read $handle]]
+    close $handle
+    return $violations
+}
 
-# Sizes again, ahead of larger tree drivers and new buffers
-eco::say "\nSizes along the paths, second pass"
-eco::size_along $stages {}
+# Timing rounds
+# Each round reads the paths within the window of the worst, changes them, and routes and extracts the
+# changes, so that the next round reads the paths that the last one left worst.
+set rounds 2
+set slow_spef $build/10_eco.slow.spef
+for {set round 1} {$round <= $rounds} {incr round} {
+    set eco::round $round
+    eco::say [expr {$round == 1 ? "Before the ECO" : "\nRound $round"}]
+    set routed_ends [eco::window_paths "routed parasitics" $window]
+    set eco::routed_slacks {}
+    foreach end $routed_ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                dict set eco::routed_slacks [get_full_name $pin] [eco::pin_slack $pin]
+            }
+        }
+    }
+    scale_capacitance $slow_spef [expr {1.0 + $margin}] $eco_build/round${round}.slow_margin.spef
+    read_spef -corner slow $eco_build/round${round}.slow_margin.spef
+    set margin_ends [eco::window_paths [format "capacitance +%.0f%%" [expr {100 * $margin}]] $window]
+    set stages [eco::path_stages [list {*}$routed_ends {*}$margin_ends]]
+    eco::say [format "hold: worst %.3f ns at the fast corner" [eco::worst_hold]]
+    eco::say "[dict size $stages] cells lie on these paths"
+    set states [cell_states]
+    global_route -start_incremental
+
+    # Buffer trees of timing repair on these paths
+    # Decisions are taken with the margin's parasitics, where the targets are tightest.
+    set roots {}
+    dict for {name pin} $stages {
+        set inst [eco::inst $name]
+        if {![eco::is_repair_buffer $inst]} continue
+        if {[eco::master $inst] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        set root [eco::tree_root $inst]
+        dict set roots [$root getName] $root
+    }
+    set tree_roots {}
+    set tree_cells {}
+    dict for {name root} $roots {
+        lassign [eco::tree_below $root] buffers leaves
+        if {[llength $leaves] < $eco::min_tree_loads} continue
+        lappend tree_roots $root
+        foreach buffer $buffers { lappend tree_cells [$buffer getName] }
+        set driver [eco::driver_iterm $root]
+        if {$driver ne "NULL"} { lappend tree_cells [[$driver getInst] getName] }
+    }
+    eco::say "\nBuffer trees: [llength $tree_roots] to rebuild"
+
+    # Sizes along the paths
+    # This comes first, while every net still has its routed parasitics.
+    eco::say "\nSizes along the paths"
+    eco::size_along $stages $tree_cells
+
+    set index 0
+    foreach root $tree_roots {
+        eco::rebuild_tree $root r${round}_t$index
+        incr index
+    }
+
+    # Long wires on cells without a larger size
+    eco::say "\nBuffers at long wires"
+    eco::buffer_long_wires $stages $tree_cells r$round
+
+    # Sizes again, ahead of larger tree drivers and new buffers
+    eco::say "\nSizes along the paths, second pass"
+    eco::size_along $stages {}
+
+    set touched [place_changed $states]
+    set violations [route_changed $eco_build/round${round}_drc.rpt]
+    eco::say "round $round: [dict size $touched] nets routed again, $violations router violations"
+    if {$violations} { stop "$violations router violations left in round $round, see $eco_build/round${round}_drc.rpt" }
+    extract_corners $eco_build/round$round
+    set slow_spef $eco_build/round$round.slow.spef
+}
 
 # Spare cells
+set states [cell_states]
+global_route -start_incremental
 set core [$block getCoreArea]
 set dbu [$block getDefUnits]
 set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
@@ -130,19 +188,8 @@ eco::say [format "\nSpare cells: %d groups of %d cells (%d cells, %.0f um2, %.2f
     [llength $sites] [expr {[llength $spares::group] / 3 + [dict size $spares::ties]}] $spare_count $spare_area \
     [expr {100 * $spare_area / $logic_area}] $logic_area $pitch $added]
 
-# Legal placement of new and resized cells
-# The other cells are locked, so that nothing else moves.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_states $name] && [lindex [dict get $before_states $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# Legal placement of the spare cells
+set touched [place_changed $states]
 
 # Reach of the placed groups
 set placed_sites {}
@@ -154,36 +201,25 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
 lassign [spares::coverage $logic $placed_sites $core_box $pitch $spares::reach] worst far
 eco::say [format "spare cells placed: every standard cell within %.0f um of a group; %d farther than %.0f um" $worst $far $spares::reach]
 
-# Nets to route again
-set touched {}
-set changed 0
+# What changed against the release 1.0 layout
 set added_cells 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before_states $name]} {
-        set old [dict get $before_states $name]
-        if {$old eq $state} continue
-        if {[lindex $old 0] ne [lindex $state 0]} { incr resized } else { incr moved }
-    } else {
-        incr added_cells
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {![dict exists $before_states $name]} { incr added_cells; continue }
+    set old [dict get $before_states $name]
+    if {[lindex $old 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[lrange $old 1 2] ne [$inst getLocation]} {
+        incr moved
     }
 }
 set removed 0
 dict for {name state} $before_states {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-eco::say "\nCells: $added_cells new, $resized resized, $moved moved, $removed removed; [dict size $touched] nets routed again"
+eco::say "\nCells against release 1.0: $added_cells new, $resized resized, $moved moved, $removed removed"
 
 # Decoupling cells, then fill
 # The filler takes the widest cell that fits a gap first, so fill cells only close gaps of one to three sites.
@@ -214,13 +250,9 @@ dict for {master count} $decaps {
 eco::say [format "decoupling cells: %s, %.0f um2, leakage %.1f uW at the typical corner" $decaps $decap_area [expr {1e6 * $leakage}]]
 check_placement
 
-global_route -end_incremental
-detailed_route -output_drc $eco_build/11_eco1_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [route_changed $eco_build/11_eco1_drc.rpt]
 check_antennas -report_file $eco_build/11_eco1_antennas.rpt
-set handle [open $eco_build/11_eco1_drc.rpt]
-set violations [regexp -all {violation type} [read $handle]]
-close $handle
-eco::say "router violations: $violations"
+eco::say "spare cells and decoupling: [dict size $touched] nets routed again, $violations router violations"
 
 write_db $eco_build/11_eco1.odb
 write_def $eco_build/11_eco1.def
@@ -232,7 +264,7 @@ eco::window_paths "routed parasitics" $window
 proc changed_net_slacks {} {
     set slacks {}
     dict for {net figures} $::eco::changed_nets {
-        lassign $figures pin before
+        lassign $figures pin
         set pin_object [get_pins -quiet $pin]
         dict set slacks $net [expr {$pin_object eq "" ? "gone" : [format %.3f [eco::pin_slack $pin_object]]}]
     }
@@ -244,13 +276,13 @@ scale_capacitance $eco_build/11_eco1.slow.spef [expr {1.0 + $margin}] $eco_build
 read_spef -corner slow $eco_build/11_eco1.slow_margin.spef
 eco::window_paths [format "capacitance +%.0f%%" [expr {100 * $margin}]] $window
 set after_margin [changed_net_slacks]
-eco::say "\nChanged nets: worst setup slack through the driver pin at the slow corner, in ns, before and after,"
-eco::say "with the routed parasitics and with capacitance +25 %"
-eco::say [format "    %-32s %-44s %8s %8s %8s %8s" net driver before after "before+" "after+"]
+eco::say "\nChanged nets: worst setup slack through the driver pin at the slow corner, in ns, before the round"
+eco::say "that changed the net and after the ECO, with the routed parasitics and with capacitance +25 %"
+eco::say [format "    %-5s %-32s %-44s %8s %8s %8s %8s" round net driver before after "before+" "after+"]
 dict for {net figures} $eco::changed_nets {
-    lassign $figures pin before
-    set routed [expr {[dict exists $before_routed $pin] ? [format %.3f [dict get $before_routed $pin]] : "-"}]
-    eco::say [format "    %-32s %-44s %8s %8s %8.3f %8s" $net $pin $routed [dict get $after_routed $net] $before [dict get $after_margin $net]]
+    lassign $figures pin before routed round
+    eco::say [format "    %-5s %-32s %-44s %8s %8s %8.3f %8s" $round $net $pin $routed [dict get $after_routed $net] $before \
+        [dict get $after_margin $net]]
 }
 close $eco::report
 if {$violations} { stop "$violations router violations left, see $eco_build/11_eco1_drc.rpt" }

@@ -202,12 +202,12 @@ proc eco::cluster {points count} {
 }
 
 # Smallest cell of the same function as MASTER (same name but for the drive number) whose drive takes LOAD pF
-proc eco::size_for {master load {largest 1000}} {
+proc eco::size_for {master load {largest 1000} {smallest 0}} {
     if {![regexp {^(.*)_(\d+)$} $master -> family drive]} { return $master }
     set sizes {}
     foreach cell [get_lib_cells ${family}_*] {
         set name [get_name $cell]
-        if {[regexp "^${family}_(\\d+)\$" $name -> size] && ![eco::dont_use $name] && $size <= $largest} { lappend sizes $size }
+        if {[regexp "^${family}_(\\d+)\$" $name -> size] && ![eco::dont_use $name] && $size <= $largest && $size >= $smallest} { lappend sizes $size }
     }
     set sizes [lsort -integer $sizes]
     foreach size $sizes {
@@ -241,9 +241,14 @@ proc eco::pin_slack {pin} {
 }
 
 # The names of the changes and what each gained, for the record
+# Each net keeps the figures of the round that first changed it
 set eco::changed_nets {}
+set eco::routed_slacks {}
+set eco::round 1
 proc eco::note_net {net_name driver_pin before} {
-    dict set ::eco::changed_nets $net_name [list $driver_pin $before]
+    if {[dict exists $::eco::changed_nets $net_name]} return
+    set routed [expr {[dict exists $::eco::routed_slacks $driver_pin] ? [format %.3f [dict get $::eco::routed_slacks $driver_pin]] : "-"}]
+    dict set ::eco::changed_nets $net_name [list $driver_pin $before $routed $::eco::round]
 }
 
 # Rebuild the repair's buffer tree under ROOT: remove its buffers, split the leaf loads into groups of at
@@ -259,7 +264,7 @@ proc eco::rebuild_tree {root index} {
     set chain [lmap buffer $buffers { eco::master $buffer }]
     set counts {}
     foreach master $chain { dict incr counts $master }
-    eco::say [format "    tree %d: %s (%s) drives %d loads through %d buffers (%s); span %.0f um; slack at the driver %.3f ns" \
+    eco::say [format "    tree %s: %s (%s) drives %d loads through %d buffers (%s); span %.0f um; slack at the driver %.3f ns" \
         $index [$driver_inst getName] [eco::master $driver_inst] [llength $leaves] [llength $buffers] $counts \
         [eco::span [lmap leaf $leaves { eco::xy $leaf }]] $before]
     remove_buffers [lmap buffer $buffers { $buffer getName }]
@@ -269,31 +274,39 @@ proc eco::rebuild_tree {root index} {
         if {![$iterm isOutputSignal]} { lappend loads $iterm }
     }
     if {[llength $loads] != [llength $leaves]} { stop "tree $index: [llength $loads] loads after the removal, [llength $leaves] before" }
-    set points [lmap load $loads { eco::xy $load }]
-    set count [expr {([llength $loads] + $::eco::max_fanout - 1) / $::eco::max_fanout}]
-    if {$count > $::eco::max_fanout} { stop "tree $index: $count groups need a second level" }
-    set sinks {}
-    if {$count > 1} {
+
+    # Groups of at most eight loads, each under a buffer at its centre; a level of buffers more where the
+    # root would drive more than eight
+    set level 0
+    while 1 {
+        set loads {}
+        foreach iterm [[$driver getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        set points [lmap load $loads { eco::xy $load }]
+        set count [expr {([llength $loads] + $::eco::max_fanout - 1) / $::eco::max_fanout}]
+        if {$count <= 1} break
         set groups [eco::cluster $points $count]
         for {set group 0} {$group < $count} {incr group} {
             set members [lsearch -all -exact $groups $group]
             if {![llength $members]} continue
             set pins [lmap member $members { eco::sta_pin [lindex $loads $member] }]
             set group_points [lmap member $members { lindex $points $member }]
-            set cx [expr {[tcl::mathfunc::min {*}[lmap p $group_points {lindex $p 0}]] / 2.0 + [tcl::mathfunc::max {*}[lmap p $group_points {lindex $p 0}]] / 2.0}]
-            set cy [expr {[tcl::mathfunc::min {*}[lmap p $group_points {lindex $p 1}]] / 2.0 + [tcl::mathfunc::max {*}[lmap p $group_points {lindex $p 1}]] / 2.0}]
+            set xs [lmap p $group_points { lindex $p 0 }]
+            set ys [lmap p $group_points { lindex $p 1 }]
+            set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+            set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
             set load [expr {$::eco::wire_cap_per_um * [eco::span [list {*}$group_points [list $cx $cy]]]}]
             foreach member $members { set load [expr {$load + [eco::pin_cap [lindex $loads $member]]}] }
-            set cell [eco::size_for sg13g2_buf_2 $load $::eco::largest_buffer]
-            set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location [list $cx $cy] \
-                -buffer_name eco1_tree${index}_$group -net_name eco1_tree${index}_$group]
-            lappend sinks [list $cx $cy]
-            eco::say [format "        group %d: %d loads over %.0f um, %.1f fF, %s at (%.0f, %.0f)" $group [llength $members] \
-                [eco::span $group_points] [expr {1000 * $load}] $cell $cx $cy]
+            set cell [eco::size_for sg13g2_buf_2 $load $::eco::largest_buffer 2]
+            insert_buffer -load_pins $pins -buffer_cell $cell -location [list $cx $cy] \
+                -buffer_name eco1_${index}_l${level}_$group -net_name eco1_${index}_l${level}_$group
+            eco::say [format "        level %d group %d: %d loads over %.0f um, %.1f fF, %s at (%.0f, %.0f)" $level $group \
+                [llength $members] [eco::span $group_points] [expr {1000 * $load}] $cell $cx $cy]
         }
-    } else {
-        set sinks $points
+        incr level
     }
+    set sinks $points
     # The driver, for what is left on its net
     set net [$driver getNet]
     set load [expr {$::eco::wire_cap_per_um * [eco::span [list {*}$sinks [eco::xy $driver]]]}]
@@ -357,7 +370,7 @@ proc eco::size_along {stages skip} {
 
 # A stage whose load is over three times what even the largest size of its cell takes by the rule gets a buffer beside
 # it, sized for the load, which then drives the wire
-proc eco::buffer_long_wires {stages skip} {
+proc eco::buffer_long_wires {stages skip round} {
     set index 0
     dict for {name pin_name} $stages {
         if {$name in $skip} continue
@@ -374,7 +387,7 @@ proc eco::buffer_long_wires {stages skip} {
         set cell [eco::size_for sg13g2_buf_2 $load $::eco::largest_buffer]
         lassign [eco::xy [eco::output_iterm $inst]] x y
         set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $cell -location [list $x $y] \
-            -buffer_name eco1_wire$index -net_name eco1_wire$index]
+            -buffer_name eco1_${round}_wire$index -net_name eco1_${round}_wire$index]
         eco::say [format "    wire %d: %s (%s) drives %.1f fF, over %.1f fF that its largest size takes; %s beside it" \
             $index $name $master [expr {1000 * $load}] [expr {1000 * $drive * $::eco::load_per_drive}] $cell]
         eco::note_net [get_full_name $net] $pin_name $before
