@@ -261,9 +261,11 @@ check-views: $(FINAL)/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP
 test-views: check-views
 	@$(PYTHON) tests/cases/views/make_cases.py --final $(FINAL) --chains $(BUILD)/scan_chains.txt --out $(VIEWS)/cases
 	@grep -v '^#' tests/cases/views/cases.txt | while IFS='|' read -r check setting expected; do \
-		check=$$(echo $$check); setting=$$(echo $$setting); expected=$$(echo $$expected); \
+		check=$$(echo $$check); expected=$$(echo $$expected); \
+		setting=$$(echo $$setting | sed 's|{views}|$(VIEWS)|g; s|{final}|$(FINAL)|g'); \
 		case $$check in \
 			lef) command="$(LEF_VIEW_CHECK)";; \
+			flat) command="$(FLAT_VIEW_TIMING)";; \
 			liberty) command="$(LIBERTY_VIEW_CHECK)";; \
 			netlist) command="$(NETLIST_VIEW_CHECK)";; \
 			*) echo "unknown check '$$check'"; exit 1;; \
@@ -433,7 +435,7 @@ test-fill-timing: $(FINAL)/$(TOP)_slow.lib
 		then echo "fill timing: failed as it must: $$(grep -m1 'negative worst' $(LOGS)/fill_timing_test.log)"; \
 	else tail -5 $(LOGS)/fill_timing_test.log; echo "fill timing: the test did not run"; exit 1; fi
 	@if [ -n "$(FILL_MARGIN_TARGET)" ]; then \
-		if CHECK_DAMAGE=tests/cases/fill/target_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func \
+		if CHECK_DAMAGE=tests/cases/fill/target_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func FILL_SHAPES=$(FILL_SHAPES) \
 			FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing_test $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
 			> $(LOGS)/fill_timing_target_test.log 2>&1; \
 			then echo "fill timing target: passed a bad input"; exit 1; \

@@ -537,3 +537,79 @@ timing rests on the kit's Liberty views. The density rules and the kit's extra
 DRC rules did run on the filled GDS of run 10 (run record "Run 10: release
 1.0", section "Sign-off"). The extra rules passed, and density passed on every
 layer but TopMetal2, which the chip fills.
+
+Release 1.1: decoupling and spare cells
+---------------------------------------
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (``eco/eco1.tcl``),
+so the outline, macros, pins, power grid, scan chains and clock trees above
+stay exactly as they are. The ECO changes the timing of the worst paths by
+rule (run record "Run 11: release 1.1"), and it uses the free sites for two
+things that release 1.0 left out.
+
+Decoupling
+~~~~~~~~~~
+
+Release 1.0 filled every free site with fill cells. The ECO removes them and
+fills the rows again with the kit's decoupling cells, ``sg13g2_decap_8``
+first and then ``sg13g2_decap_4``, before it routes. Only the gaps of one to
+three sites that neither fits are closed with ``sg13g2_fill_2`` and
+``sg13g2_fill_1``. Placed before the router runs, the decoupling cells'
+Metal1 is seen by the router, which keeps the kit's Metal1 spacing rules
+clean where release 1.0's routes passed over the old fill.
+
+=============================== ==========================
+Item                            Run 11
+=============================== ==========================
+``sg13g2_decap_8``              67,937
+``sg13g2_decap_4``              8,685
+Area                            925,887 um2
+Leakage, typical corner         57.2 uW
+=============================== ==========================
+
+The leakage is the Liberty figure of the typical corner, at which the
+sign-off takes the workload's power, and it is 0.1 % of that power. The
+decoupling cells also raise the Activ density of the core, which release 1.0
+met with little to spare.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are there for a later metal-only change. A group is placed
+wherever there is logic, so that every standard cell is within about 100 um
+of one. On a square grid of pitch *p*, no point of a square is farther than
+*p*/sqrt(2) from its centre, so a reach of 100 um allows *p* = 141 um. The
+groups are planned for 95 um (*p* = 134 um), since legal placement moves each
+cell by a few um. Every square that holds standard cells gets one group at
+its centre, moved into the box of that square's cells where the centre lies
+over a macro or an empty corner. A cell still beyond the planned reach would
+get a group of its own, and none did.
+
+Each group holds eight cells, with every input tied and every output open:
+
+========================================= ====== ========== =====================
+Cell                                      Count  Inputs     Use
+========================================= ====== ========== =====================
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``     1 each low tie    gates
+``sg13g2_mux2_1``                         1      low tie    select
+``sg13g2_inv_1``                          2      high tie   inversion
+``sg13g2_buf_2``                          1      high tie   drive
+``sg13g2_tielo``, ``sg13g2_tiehi``        1 each            ties of the group
+========================================= ====== ========== =====================
+
+The low tie drives seven inputs and the high tie three, within the kit's
+fanout limit of 8. A group covers 67 um2.
+
+=============================== ======================================
+Item                            Run 11
+=============================== ======================================
+Groups                          150 (1,200 cells)
+Area                            10,070 um2, 0.88 % of the cell area
+Farthest standard cell          99 um from the nearest group
+=============================== ======================================
+
+The spare cells are named ``spare_N_*`` (``N`` is the group) and are marked
+dont_touch, so no repair takes them. None of them is a flip-flop. A spare
+flop would need a clock pin on the frozen clock trees of release 1.0 and
+would be a register that the RTL lacks, for the equivalence check to account
+for, so flops were left out and not tried.

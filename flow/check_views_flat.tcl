@@ -39,11 +39,30 @@ set handle [open $out/base_$corner.sdc w]
 puts $handle [join $base \n]
 close $handle
 read_sdc $out/base_$corner.sdc
-read_spef $final/${design}_$corner.spef
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers.*Found 0 partially unannotated drivers} $annotation]} {
-    stop "the SPEF of the $corner corner leaves drivers without parasitics: $annotation"
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$final/${design}_$corner.spef"}]
+read_spef $spef
+# Every driver with a net has its parasitics. An output pin with no net at all (a spare cell's) has no wire
+# to annotate and is only counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
+    stop "no parasitic annotation report: $annotation"
 }
+set open_outputs 0
+set missing {}
+foreach name [regexp -all -inline {\S+} $listed] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin direction] eq "output" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open_outputs
+    } else {
+        lappend missing $name
+    }
+}
+if {$open_outputs + [llength $missing] != $count} { stop "the annotation report lists [llength $missing] + $open_outputs of $count drivers" }
+if {[llength $missing] || $partial} {
+    puts "FAIL parasitics: $spef leaves [llength $missing] drivers without parasitics and $partial in part: [lrange $missing 0 9]"
+    exit 1
+}
+puts "parasitics: every driver on a net annotated; $open_outputs output pins without a net"
 
 # The budgets count from a register clock pin inside the block (the mean arrival). A chip sees only the
 # block's clock pin, so each delay is moved onto the clock edge there by that pin's latency: late for the

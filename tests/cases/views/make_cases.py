@@ -46,7 +46,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     lef = read(os.path.join(arguments.final, "sfbc_decoder.lef"))
 
-    # One north pin moved 12 um east, past its two neighbours (pitch 4.99 um)
+    # One north pin moved 12 um east, past its two neighbours (pitch about 5 um)
     write(arguments.out, "moved_north_pin.lef", edit_pin(lef, "s_axis_tdata[5]", lambda block: shift_rect(block, 12.0, 0.0)), lef)
 
     # A west pin on the south edge
@@ -73,6 +73,15 @@ def main():
     match = re.search(r"^chain 3 +\w+ +(\d+) flops", chains, re.MULTILINE)
     short = match.group(0).replace(f" {match.group(1)} flops", f" {int(match.group(1)) - 1} flops")
     write(arguments.out, "short_chain.txt", chains.replace(match.group(0), short, 1), chains)
+
+    # The slow corner's parasitics without the first net that a cell drives
+    spef = read(os.path.join(arguments.final, "sfbc_decoder_slow.spef"))
+    for block in re.finditer(r"\n\*D_NET .*?\n\*END\n", spef, re.S):
+        if re.search(r"^\*I \S+ O\b", block.group(0), re.MULTILINE):
+            write(arguments.out, "unannotated_net.spef", spef[:block.start()] + "\n" + spef[block.end():], spef)
+            break
+    else:
+        raise SystemExit("make_cases: no driven net in the slow corner's SPEF")
     return 0
 
 
