@@ -544,7 +544,7 @@ Release 1.1: decoupling and spare cells
 Release 1.1 is an ECO on the routed layout of release 1.0 (``eco/eco1.tcl``),
 so the outline, macros, pins, power grid, scan chains and clock trees above
 stay exactly as they are. The ECO changes the timing of the worst paths by
-rule (run record "Run 11: release 1.1"), and it uses the free sites for two
+rule (run record "Run 13: release 1.1"), and it uses the free sites for two
 things that release 1.0 left out.
 
 Decoupling
@@ -554,12 +554,13 @@ Release 1.0 filled every free site with fill cells. The ECO removes them and
 fills the rows again with the kit's decoupling cells, ``sg13g2_decap_8``
 first and then ``sg13g2_decap_4``, before it routes. Only the gaps of one to
 three sites that neither fits are closed with ``sg13g2_fill_2`` and
-``sg13g2_fill_1``. Placed before the router runs, the decoupling cells'
-Metal1 is seen by the router, which keeps the kit's Metal1 spacing rules
-clean where release 1.0's routes passed over the old fill.
+``sg13g2_fill_1``. The decoupling cells carry much more Metal1 than fill
+cells, so they go in before the ECO's last routing pass: the router then sees
+them and moves any wire of release 1.0 that comes too close. That pass ended
+with no violation, and the sign-off's DRC of run 13 found none.
 
 =============================== ==========================
-Item                            Run 11
+Item                            Run 13
 =============================== ==========================
 ``sg13g2_decap_8``              67,937
 ``sg13g2_decap_4``              8,685
@@ -601,7 +602,7 @@ The low tie drives seven inputs and the high tie three, within the kit's
 fanout limit of 8. A group covers 67 um2.
 
 =============================== ======================================
-Item                            Run 11
+Item                            Run 13
 =============================== ======================================
 Groups                          150 (1,200 cells)
 Area                            10,070 um2, 0.88 % of the cell area

@@ -4,15 +4,24 @@ Integration notes
 ``sfbc_decoder`` is delivered as a flat hard macro of 2295.36 x 1447.74 um
 with one supply. This page is for the chip team: what the block needs
 around it and what it gives. The ports and registers are in the interface
-page. Unless a figure names another run, it comes from the release run
-(run 10 in ``runs/``, at commit 9b30cc7).
+page.
+
+The block is delivered as release 1.1. It is the layout of release 1.0 with
+one ECO (``eco/eco1.tcl``) that gains setup margin on the worst paths and
+adds decoupling and spare cells. The outline, the pins, the clock trees and
+the logic of release 1.0 stay as they were, so a chip built around release
+1.0 takes release 1.1 unchanged. Unless a figure names another run, it comes
+from the release 1.1 run (run 13 in ``runs/``).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/final/`` and then reads
-them back as the chip would (``make check-views``). A mismatch fails the
-target.
+``make handoff`` writes the views of the ECO's layout into
+``build/flow/eco1/final/`` and then reads them back as the chip would
+(``make check-views``). It also compares the abstract and the pin-order file
+with those of release 1.0 (``make compare-abstracts``). A mismatch fails the
+target. ``make LAYOUT=base handoff-views`` writes the views of release 1.0
+into ``build/flow/final/``.
 
 =========================================== ============================================ ==========================================
 File                                        Made by                                      Read back with
@@ -29,8 +38,8 @@ File                                        Made by                             
                                             that loads that corner alone                 (``flow/check_views_boundary.tcl``)
 ``sfbc_decoder_{slow,typical,fast}.spef``   Extraction of the final layout               Sign-off ``parasitics``
 ``sfbc_decoder.sdc``                        Constraints of mode ``func``                 Sign-off ``sdc``, ``constrained``
-``sfbc_decoder_north_pins.txt``             North pins west to east, as in               North pin check
-                                            ``flow/north_pin_order.txt``
+``sfbc_decoder_north_pins.txt``             North pins west to east, as in               North pin check; equal to release 1.0's
+                                            ``flow/north_pin_order.txt``                 (``flow/compare_abstracts.py``)
 =========================================== ============================================ ==========================================
 
 The abstract must have the die's size, every pin on the edge and layer of
@@ -41,11 +50,22 @@ with the hand-off constraints. The setup and hold slack of every input and
 output must come within 25 ps of the flat timing of the routed layout with
 the same corner's parasitics. That tolerance is half the hold uncertainty,
 so an error of the view can take at most half of the margin that the chip
-keeps for hold. The largest difference was 8 ps (slow corner, input setup of ``s_axil_araddr[5]``). The netlist must
+keeps for hold. The largest difference was 7 ps (slow corner, input setup of
+``s_axil_araddr[5]``). The netlist must
 link with no unresolved cell or warning, and its nine chains are walked from
 ``scan_in`` to ``scan_out``. Their lengths and clocks must equal the chain
 list that the scan shift simulation reads. ``make test-views`` shows every
 one of these checks failing on a bad input.
+
+Against release 1.0, the abstract must hold the same lines but for what it
+tells of the inside: its obstructions and the antenna figures of the pins,
+which follow the gates and wires behind each pin. Macro, class, size, every
+pin with its direction, use and shapes, and the pin-order file must be equal
+line for line. In run 13 all 3,838 such lines and the 140 north pins were
+equal; 2,677 antenna lines (2,674 in release 1.0) were left out of the
+comparison. ``make test-compare-abstracts`` shows the comparison failing on a
+moved pin, a wider block, a lost pin and two swapped north pins, and passing
+on a change of the inside alone.
 
 Two points matter when the views are used at the top:
 
@@ -80,7 +100,8 @@ Top       ``VDD``, ``VSS`` straps                     TopMetal1  59
 ========= =========================================== ========== ======
 
 The north pins follow ``flow/north_pin_order.txt`` from west to east (a copy
-is handed over as ``sfbc_decoder_north_pins.txt``), 4.99 um apart, so the FFT
+is handed over as ``sfbc_decoder_north_pins.txt``), 4.80 to 5.28 um apart
+(5.01 um on average, each pin on a routing track), so the FFT
 and the rate dematcher can abut with straight wires. The abstract blocks
 Metal1 to TopMetal1 over the whole die, so the chip routes nothing across
 the block below TopMetal2. TopMetal2 is left free for the chip's grid and
@@ -98,11 +119,13 @@ per pair), 30 for ``VDD`` and 29 for ``VSS``. The chip joins them from
 TopMetal2 with TopVia2 arrays wherever its own straps cross them. The block
 has one supply, 1.2 V typical, for the cells and the SRAM arrays alike.
 
-The sign-off measured 58.2 mW in the sustained workload at the typical
-corner, a current of about 49 mA on each rail. The static drop from the
-TopMetal1 pins down to the cells was 0.038 % on VDD (0.45 mV) and 0.047 %
-on VSS (0.57 mV). Of the specification's 3 % per rail, the chip's grid down
-to these pins can therefore take up to 2.95 %.
+The sign-off measured 58.5 mW in the sustained workload at the typical
+corner (58.2 mW in release 1.0), a current of about 49 mA on each rail. Of
+the rise, 0.057 mW is the leakage of the decoupling cells and the rest comes
+from the larger cells of the ECO. The static drop from the TopMetal1 pins
+down to the cells was 0.069 % on VDD (0.83 mV) and 0.056 % on VSS (0.67 mV),
+against 0.038 % and 0.047 % in release 1.0. Of the specification's 3 % per
+rail, the chip's grid down to these pins can therefore take up to 2.93 %.
 The sign-off feeds the block along the whole length of its straps, so the
 chip's straps should cross every block strap.
 
@@ -115,11 +138,11 @@ given there for 105 C; no 125 C figure or derating rule is given, so the
 ============ ============ ============ ======= ========== ======= =================================
 Layer        Worst        Width        Density Limit      Ratio   Where
 ============ ============ ============ ======= ========== ======= =================================
-Metal1       0.0525 mA    0.44 um rail 0.119   1 mA/um    0.119   VSS rail at (1468.3, 918.5) um
-Via1 to Via4 0.0433 mA    10 cuts      0.0043  0.4 mA/cut 0.011   VSS via stack at (1468.8, 918.5)
+Metal1       0.0516 mA    0.44 um rail 0.117   1 mA/um    0.117   VSS rail at (1468.3, 918.5) um
+Via1 to Via4 0.0532 mA    10 cuts      0.0053  0.4 mA/cut 0.013   VDD via stack at (826.2, 1005.5)
 Metal4       0.0391 mA    2.81 um pin  0.014   2 mA/um    0.007   VSS SRAM pin at (783.3, 1322.5)
 Metal5       0.0863 mA    4 um strap   0.022   2 mA/um    0.011   VDD macro strap at (448.2, 1262.5)
-TopVia1      0.0433 mA    4 cuts       0.011   1.4 mA/cut 0.008   VSS via stack at (1468.8, 918.5)
+TopVia1      0.0532 mA    4 cuts       0.013   1.4 mA/cut 0.009   VDD via stack at (826.2, 1005.5)
 TopMetal1    not judged   4 um strap                              fed along its length (below)
 ============ ============ ============ ======= ========== ======= =================================
 
@@ -143,27 +166,30 @@ to 5 um kept 0.8 um from every shape of their layer, and TopMetal1 in
 over the SRAMs too. Nothing is filled inside the SRAM outlines below
 TopMetal1, within 1.5 um of the die edge, or within 2 um of the edge pins.
 The chip's fill must stay out of the block outline below TopMetal2.
-Activ fill fits only in the die margin and the macro halos, so Activ ends
-just over its minimum. The
-database holds no fill, so the DEF, the abstract and the extraction do not
-see it.
+Activ fill fits only in the die margin and the macro halos. In release 1.0
+that left Activ just over its minimum; the decoupling cells of release 1.1
+raise it by 3.5 points. The database holds no fill, so the DEF, the abstract
+and the extraction do not see it.
 
-Density over the die after fill (release run, ``make drc-density``; the
-windows are 800 um squares):
+Density over the die after fill (``make drc-density``; the windows are 800 um
+squares), with release 1.0's total for comparison:
 
-========= ======= ======= ======= ============= ============== ============
-Layer     Drawn   Fill    Total   Lowest window Highest window Kit's range
-========= ======= ======= ======= ============= ============== ============
-Activ     33.05 % 2.76 %  35.81 % 34.76 %       36.60 %        35 to 55 %
-GatPoly   22.63 % 1.02 %  23.65 % 22.40 %       25.86 %        15 % or more
-Metal1    28.09 % 11.93 % 40.02 % 36.98 %       40.91 %        35 to 60 %
-Metal2    14.66 % 23.01 % 37.67 % 29.19 %       40.79 %        35 to 60 %
-Metal3    17.96 % 19.97 % 37.93 % 28.91 %       39.75 %        35 to 60 %
-Metal4    16.32 % 25.04 % 41.36 % 32.22 %       45.30 %        35 to 60 %
-Metal5    8.69 %  31.32 % 40.01 % 30.39 %       56.14 %        35 to 60 %
-TopMetal1 10.12 % 27.14 % 37.26 % 36.94 %       38.39 %        25 to 70 %
-TopMetal2 0 %     0 %     0 %     0 %           0 %            25 to 70 %
-========= ======= ======= ======= ============= ============== ============
+========= ======= ======= ======= ============= ============== ============ ===========
+Layer     Drawn   Fill    Total   Lowest window Highest window Kit's range  Release 1.0
+========= ======= ======= ======= ============= ============== ============ ===========
+Activ     36.52 % 2.76 %  39.28 % 38.95 %       40.13 %        35 to 55 %   35.81 %
+GatPoly   23.02 % 1.02 %  24.04 % 22.62 %       26.59 %        15 % or more 23.65 %
+Metal1    37.70 % 2.48 %  40.17 % 38.78 %       40.68 %        35 to 60 %   40.02 %
+Metal2    14.69 % 22.87 % 37.55 % 28.96 %       40.72 %        35 to 60 %   37.67 %
+Metal3    17.99 % 19.86 % 37.84 % 28.74 %       39.69 %        35 to 60 %   37.93 %
+Metal4    16.34 % 24.96 % 41.30 % 32.23 %       45.29 %        35 to 60 %   41.36 %
+Metal5    8.73 %  32.34 % 41.07 % 31.11 %       57.60 %        35 to 60 %   40.01 %
+TopMetal1 10.12 % 27.14 % 37.26 % 36.94 %       38.39 %        25 to 70 %   37.26 %
+TopMetal2 0 %     0 %     0 %     0 %           0 %            25 to 70 %   0 %
+========= ======= ======= ======= ============= ============== ============ ===========
+
+The decoupling cells draw much of Metal1 themselves, so the Metal1 fill fell
+from 11.93 % to 2.48 % of the die.
 
 The kit's density rules pass on every layer but TopMetal2, whose global
 minimum (TM2.c) fails because the block draws nothing there. The chip must
@@ -176,20 +202,47 @@ capacitance of the corner's parasitics raised by 25 %, and with the fill
 extracted as grounded metal. Extraction with the fill drawn raised the wire
 capacitance of 95 % of the nets by up to 22 %, so 25 % is the margin. Fill
 that is not tied to a supply adds less than grounded fill, so both runs err
-on the safe side. In the release run:
+on the safe side. Release 1.1 has targets of its own here: slow setup slack
+of at least +0.40 ns with the margin and +0.60 ns with grounded fill, which
+``make LAYOUT=eco1 fill-timing`` enforces.
 
-=================================== ============== ============== ==============
-Parasitics                          Setup, slow    Hold, slow     Hold, fast
-=================================== ============== ============== ==============
-Routed, as extracted                +0.434 ns      +0.298 ns      +0.071 ns
-Every capacitance +25 %             +0.062 ns      +0.295 ns      +0.074 ns
-Fill extracted as grounded metal    +0.347 ns      +0.315 ns      +0.070 ns
-=================================== ============== ============== ==============
+=================================== ============== ============== ============== ==============
+Parasitics                          Setup, slow    Hold, slow     Hold, fast     Setup, slow,
+                                                                                 release 1.0
+=================================== ============== ============== ============== ==============
+Routed, as extracted                +1.240 ns      +0.298 ns      +0.071 ns      +0.434 ns
+Every capacitance +25 %             +0.774 ns      +0.295 ns      +0.074 ns      +0.062 ns
+Fill extracted as grounded metal    +1.147 ns      +0.316 ns      +0.070 ns      +0.347 ns
+=================================== ============== ============== ============== ==============
 
-These are the flow's own timing of mode ``func`` (the sign-off gives +0.519 ns
+These are the flow's own timing of mode ``func`` (the sign-off gives +1.319 ns
 setup on the same layout). Grounded fill raised the total wire capacitance
-by 10.4 % (per net median 4.7 %), and took 0.087 ns of setup slack. Shift
-mode keeps over 28 ns of setup slack in every case.
+by 10.0 % (per net median 4.4 %), and took 0.093 ns of setup slack. Shift
+mode keeps over 29 ns of setup slack in every case.
+
+ECO reserves
+------------
+
+Release 1.1 holds spare cells for a later metal-only change. There are 150
+groups of eight cells over the standard-cell area, so that every standard
+cell is within 100 um of a group (99 um at most in run 13). Each group holds
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, two
+``sg13g2_inv_1`` and ``sg13g2_buf_2``, whose inputs hang on the group's own
+``sg13g2_tielo`` (nand, nor, mux) or ``sg13g2_tiehi`` (inverters, buffer),
+and whose outputs are open. The cells are named ``spare_N_nand2``,
+``spare_N_nor2``, ``spare_N_mux2``, ``spare_N_inv_a``, ``spare_N_inv_b``,
+``spare_N_buf``, ``spare_N_tielo`` and ``spare_N_tiehi``, and the tie nets
+``spare_N_lo`` and ``spare_N_hi``. To use a spare gate, its input pins are
+cut from the tie net and wired to the new signals, and its output pin is
+wired to its load, in the metal and via layers alone. There are no spare
+flip-flops. The floorplan page, section "Release 1.1: decoupling and spare
+cells", derives the pitch.
+
+Every free site holds a decoupling cell (67,937 ``sg13g2_decap_8`` and 8,685
+``sg13g2_decap_4``, 925,887 um2), except for gaps of one to three sites,
+which hold fill cells. They are part of the layout and of the netlist that
+is handed over, and LVS compares them. A metal-only change can take a
+decoupling cell's site only with a base-layer change.
 
 Clocks and resets
 -----------------
@@ -291,3 +344,6 @@ What was not run or rests on an estimate
   ATPG was run.
 - Current density is checked on the supply grid only, as average current,
   with the process specification's 105 C limits.
+- The ECO's changes were chosen with the flow's own timing. The sign-off's
+  timing of the result is in the run record of release 1.1.
+- There are no spare flip-flops, and none were tried.

@@ -22,6 +22,9 @@ P     Placement, ideal clocks      +1.195 ns 0     n/a       n/a      n/a   907,
 8     DRC with the extra rules     n/a       n/a   n/a       n/a      0     1,139,349 um2  below
 9     DRC with fill and density    n/a       n/a   n/a       n/a      117   1,139,349 um2  below
 10    Sign-off, PASS, release 1.0  +0.519 ns 0     +0.063 ns 4        0     1,139,349 um2  ``release_1.rst``
+11    ECO trial, FAIL (record)     +0.924 ns 0     +0.063 ns 4        0     1,150,061 um2  below
+12    ECO, FAIL (record only)      +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  below
+13    Sign-off, PASS, release 1.1  +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  ``release_1_1.rst``
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -115,9 +118,46 @@ shapes of any pair that comes closer than its gap.
 Run 10 is the release run, a clean ``make signoff`` at commit 9b30cc7 with
 the fill, the density rules and the release check, recorded in
 ``release_1.rst``. It gave SIGNOFF PASS in both modes and with
-``--release``, and its figures are those of ``signoff.csv``.
+``--release``, and its figures are the ``sfbc_decoder`` rows of
+``signoff.csv``.
 
-``layout.png`` shows the floorplan of the routed layout: macros and their
+Runs 11 to 13 are the release 1.1 ECO on the routed layout of release 1.0
+(``eco/eco1.tcl``), each signed off with ``signoff/sfbc_decoder_eco1.toml``.
+Rows 11 to 13 give the ECO's layout; its overflow column is that of the base
+layout's global routes, which the ECO routes incrementally.
+
+Run 11 was the ECO with one round of timing changes, on a copy of run 10's
+build. Every check passed but ``record``, which had no row for the ECO's
+configuration yet. The frozen check passed with no ``except`` for the spare
+cells. Setup rose from +0.519 to +0.924 ns, but the worst endpoints were now
+other outputs of the BIST read multiplexer, whose ``sg13g2_a22oi_1`` cells
+drove 95 fF wires with 1 ns of delay, the fault that the round had mended on
+the endpoints inside its window::
+
+    PASS  frozen       6 of 6 items passed, 277 s
+    PASS  slack        42 of 42 items passed, 346 s
+    PASS  power        4 of 4 items passed, 625 s
+    FAIL  record       ...
+            error run: runs/signoff.csv has no row for sfbc_decoder_eco1: run once with --record, and commit it
+
+So the ECO took a second round on the paths within 0.5 ns of the new worst.
+Run 12 is that ECO after a rebuild of the base layout from synthesis in the
+same build folder (its final DEF equal to run 10's). Setup was +1.319 ns, and
+again only ``record`` failed. The view checks first failed on the ECO's
+views: the 900 open outputs of the spare cells have no net, and the flat
+timing's parasitic check counted them as drivers without parasitics. That
+check now counts pins without a net apart. All own checks then passed on the
+ECO's views, and the density run was OPEN on TopMetal2 alone. Its extra
+rules ran on two jobs, which the sign-off runs as one KLayout run, and were
+stopped after 100 minutes, since run 13 ran them on eight.
+
+Run 13 is the release 1.1 run, a clean ``make signoff`` with ``--record`` at
+commit b539306, recorded in ``release_1_1.rst``. Its figures are the
+``sfbc_decoder_eco1`` rows of ``signoff.csv``.
+
+``layout.png`` shows the floorplan of the routed layout of release 1.1
+(``make LAYOUT=eco1 floorplan-picture`` on run 12's DEF, which run 13
+rebuilt byte for byte): macros and their
 halos, the TopMetal1 and Metal5 straps and the pins, with the placed cells
 dimmed and the signal routes hidden. ``make floorplan-picture`` draws it
 with ``flow/floorplan_image.tcl`` at six times 520 pixels and shrinks it.
