@@ -60,7 +60,9 @@ reads the paths that the first left worst. After the rounds come the spare
 cells, and the fill cells make way for decoupling cells (floorplan page,
 section "Release 1.1: decoupling and spare cells"). The last routing pass
 takes the spare cells' tie nets and checks the new Metal1 of the decoupling
-cells against the old wires.
+cells against the old wires. After it, the router's antenna check found no net or pin
+over the kit's ratios (in the stage log), and the sign-off's ``antenna``
+check passed.
 
 =============================== ============ ============
 Change                          Round 1      Round 2
