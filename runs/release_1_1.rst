@@ -211,9 +211,45 @@ Worst paths
 -----------
 
 The ten worst setup endpoints at the slow corner and hold endpoints at the
-fast corner after the ECO, from the sign-off's own endpoint slacks
-(``flow/worst_endpoints.py``); those of release 1.0 are in its record
-("Run 10: release 1.0", section "Worst paths")::
+fast corner, from the sign-off's own endpoint slacks
+(``flow/worst_endpoints.py``). Before the ECO, release 1.0 in run 10 (and
+again in run 13's base sign-off)::
+
+    Setup, slow_1p08V_125C
+
+    ==== ======== ==================== ====================================== ========================================
+    Rank Slack ns Class                Start                                  End
+    ==== ======== ==================== ====================================== ========================================
+    1    +0.519   register to register u_time_interp.base_weight[1]$_DFF_P_/Q u_time_interp.channel[111]$_DFF_P_/D
+    2    +0.671   register to register u_time_interp.base_weight[1]$_DFF_P_/Q u_time_interp.channel[110]$_DFF_P_/D
+    3    +0.859   port                 bist_en                                u_bist.bist_dout[29]$_SDFFE_PP0P_/D
+    4    +0.868   register to register u_time_interp.base_weight[1]$_DFF_P_/Q u_time_interp.channel[109]$_DFF_P_/D
+    5    +0.871   port                 bist_en                                u_bist.bist_dout[30]$_SDFFE_PP0P_/D
+    6    +0.884   register to register u_combiner.sample_v[25]$_DFF_P_/Q      u_combiner.product_imag[3][24]$_DFF_P_/D
+    7    +0.918   port                 bist_en                                u_bist.bist_dout[53]$_SDFFE_PP0P_/D
+    8    +0.920   register to register u_combiner.sample_v[25]$_DFF_P_/Q      u_combiner.product_imag[3][22]$_DFF_P_/D
+    9    +0.921   register to register u_time_interp.base_weight[1]$_DFF_P_/Q u_time_interp.channel[97]$_DFF_P_/D
+    10   +0.935   port                 bist_en                                u_bist.bist_dout[61]$_SDFFE_PP0P_/D
+    ==== ======== ==================== ====================================== ========================================
+
+    Hold, fast_1p32V_m40C
+
+    ==== ======== ========== ========================================= ===================================================
+    Rank Slack ns Class      Start                                     End
+    ==== ======== ========== ========================================= ===================================================
+    1    +0.063   port       bist_din[49]                              u_bist.write_data[49]$_DFF_P_/D
+    2    +0.063   SRAM input u_grid.g_port[0].macro_data[36]$_DFF_P_/Q u_grid.g_port[0].g_link[1].u_link.u_macro/A_DIN[8]
+    3    +0.068   SRAM input u_grid.g_port[0].macro_data[37]$_DFF_P_/Q u_grid.g_port[0].g_link[1].u_link.u_macro/A_DIN[9]
+    4    +0.070   port       bist_din[38]                              u_bist.write_data[38]$_DFF_P_/D
+    5    +0.075   port       bist_din[35]                              u_bist.write_data[35]$_DFF_P_/D
+    6    +0.081   SRAM input u_grid.g_port[0].macro_data[51]$_DFF_P_/Q u_grid.g_port[0].g_link[1].u_link.u_macro/A_DIN[23]
+    7    +0.082   port       bist_addr[2]                              u_bist.address[2]$_DFF_P_/D
+    8    +0.083   SRAM input u_grid.g_port[0].macro_data[55]$_DFF_P_/Q u_grid.g_port[0].g_link[1].u_link.u_macro/A_DIN[27]
+    9    +0.084   port       bist_bm[45]                               u_bist.mask[45]$_DFF_P_/D
+    10   +0.086   port       bist_bm[22]                               u_bist.mask[22]$_DFF_P_/D
+    ==== ======== ========== ========================================= ===================================================
+
+After the ECO, run 13::
 
     Setup, slow_1p08V_125C
 
