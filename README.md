@@ -84,8 +84,8 @@ model, the sign-off command's function checks (bench, coverage, mutants),
 synthesis through scan stitching with the CI gate on constraints, macros and
 supplies, the floorplan and scan check and the tests of both gates on bad
 inputs, the equivalence proof of the stitched netlist, the early sign-off on
-the placed layout and the four-state check. It took about 6 minutes on 8
-threads from a clean clone.
+the placed layout and the four-state check. It took 7 minutes on 8 threads
+from a clean clone of commit df518ed.
 
 `make signoff` rebuilds everything from a clean build folder: release 1.0's
 layout to the filled GDS and its views, then the ECO and its views. It runs
