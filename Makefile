@@ -619,3 +619,51 @@ scan-sim: $(BUILD)/5_scan_stitch.odb
 	verdict=$$(grep -E '^SCAN (PASS|FAIL)' $(SIM_BUILD)/scan.log | tail -1); \
 	echo "$${verdict:-no verdict} ($$(( $$(date +%s) - start )) s, exit $$status, log $(SIM_BUILD)/scan.log)"; \
 	[ $$status -eq 0 ] && [ "$$verdict" = "SCAN PASS" ]
+
+# Idle power: the final netlist runs one subframe of the workload case and then waits with the stream idle;
+# power over that window alone, at the typical corner with the routed parasitics, by group. The check fails
+# where a region gate or the BIST gate passes an edge in the window, and where the idle power is over 40 % of
+# release 1.1's, measured by the same script on its layout (run 14).
+.PHONY: idle-power test-idle-power
+IDLE_OUT = $(LAYOUT_DIR)/idle
+IDLE_GATES ?= u_front_gate u_memory_gate u_back_gate u_bist_gate
+IDLE_BASELINE_MW ?= 6.539
+IDLE_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+IDLE_CYCLES ?= +drain=200 +window=2048
+# idle_run OUT NETLIST: simulation, power and the report, into folder OUT
+define idle_run
+	@mkdir -p $(1)
+	@printf '%s\n' +define+FUNCTIONAL $(2) tests/idle/sfbc_decoder_idle_tb.sv $(SIM_MODELS) > $(1)/idle.f
+	@$(call SIMULATE_NETLIST_RUN,$(1)/idle.f,sfbc_decoder_idle_tb) +vcd=$(1)/idle.vcd $(IDLE_CYCLES) \
+		> $(1)/sim.log 2>&1 || { tail -5 $(1)/sim.log; echo "idle simulation failed, see $(1)/sim.log"; exit 1; }
+	@grep -E "^idle|IDLE" $(1)/sim.log
+	@window=$$(sed -n 's/^idle window: cycles .*, ps \([0-9]*\) \([0-9]*\)$$/\1 \2/p' $(1)/sim.log); \
+	IDLE_VCD=$(1)/idle.vcd IDLE_OUT=$(1) IDLE_WINDOW_PS="$$window" IDLE_SCOPE=sfbc_decoder_idle_tb/dut \
+		$(PLACE_AND_ROUTE) flow/idle_power.tcl > $(1)/power.log 2>&1 \
+		|| { tail -5 $(1)/power.log; echo "idle power analysis failed, see $(1)/power.log"; exit 1; }
+	@workload=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(IDLE_SIGNOFF_REPORT) 2>/dev/null); \
+	$(PYTHON) flow/idle_power.py --classes $(1)/classes.tsv --power $(1)/instances.json --gates $(1)/gates.tsv \
+		--vcd $(1)/idle.vcd --sim-log $(1)/sim.log $(if $(IDLE_GATES),--check-gates $(IDLE_GATES)) \
+		$(if $(IDLE_BASELINE_MW),--baseline-mw $(IDLE_BASELINE_MW)) $${workload:+--workload-mw $$workload} \
+		> $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
+endef
+
+idle-power: $(FINAL)/$(TOP)_typical.lib
+	$(call idle_run,$(IDLE_OUT),$(FINAL)/$(TOP).v)
+
+# The check must fail on a netlist whose front-end region gate has its enable tied high
+IDLE_TEST_GATE ?= u_front_gate
+test-idle-power: $(FINAL)/$(TOP)_typical.lib
+	@mkdir -p $(IDLE_OUT)_test
+	@$(PYTHON) tests/cases/idle/tie_gate_enable.py --netlist $(FINAL)/$(TOP).v --gate $(IDLE_TEST_GATE) \
+		--out $(IDLE_OUT)_test/$(TOP).v
+	@if $(MAKE) --no-print-directory idle-power-case IDLE_CASE_OUT=$(IDLE_OUT)_test > $(IDLE_OUT)_test.log 2>&1; then \
+		cat $(IDLE_OUT)_test.log; echo "idle power: passed a netlist with a region enable tied high"; exit 1; \
+	elif grep -q "^FAIL gate $(IDLE_TEST_GATE): [0-9]* rising edges" $(IDLE_OUT)_test.log; then \
+		echo "idle power: failed as it must: $$(grep -m1 '^FAIL gate $(IDLE_TEST_GATE)' $(IDLE_OUT)_test.log)"; \
+	else tail -5 $(IDLE_OUT)_test.log; echo "idle power: the test did not fail at the gate"; exit 1; fi
+
+.PHONY: idle-power-case
+idle-power-case:
+	$(call idle_run,$(IDLE_CASE_OUT),$(IDLE_CASE_OUT)/$(TOP).v)

@@ -25,6 +25,7 @@ P     Placement, ideal clocks      +1.195 ns 0     n/a       n/a      n/a   907,
 11    ECO trial, FAIL (record)     +0.924 ns 0     +0.063 ns 4        0     1,150,061 um2  below
 12    ECO, FAIL (record only)      +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  below
 13    Sign-off, PASS, release 1.1  +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  ``release_1_1.rst``
+14    Idle power of release 1.1    n/a       n/a   n/a       n/a      n/a   1,154,710 um2  below
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -161,3 +162,43 @@ rebuilt byte for byte): macros and their
 halos, the TopMetal1 and Metal5 straps and the pins, with the placed cells
 dimmed and the signal routes hidden. ``make floorplan-picture`` draws it
 with ``flow/floorplan_image.tcl`` at six times 520 pixels and shrinks it.
+
+Run 14 measures the idle power of release 1.1, the reference of the idle
+target of release 1.2 (at most 40 % of this figure). ``make LAYOUT=eco1
+idle-power IDLE_GATES= IDLE_BASELINE_MW=`` at commit 956f31f with the idle
+script added rebuilt the release 1.1 layout (68,385 cells, the same count and
+area as run 13), simulated its final netlist through reset, the settings of
+the workload case's first two subframes, its first subframe and the next
+symbol 0 (4,500 beats in, all 3,600 elements out bit-exact), and then 200
+cycles of drain and a window of 2,048 ``clk`` cycles with ``s_axis_tvalid``
+low, ``m_axis_tready`` high and no register access. Power over the window at
+the typical corner with the routed parasitics, by group::
+
+    Group                                        Cells  Internal Switching   Leakage     Total
+                                                          mW        mW        mW        mW
+    Port registers (free leaves)                   687     1.369     0.000    0.0005     1.370
+    Other registers on free leaves                 398     0.977     0.000    0.0003     0.977
+    Free clock tree and first-level gates          445     1.943     1.905    0.0002     3.848
+    Gated clock tree and lower gates              1481     0.000     0.000    0.0007     0.001
+    Registers behind gates                        8100     0.000     0.000    0.0057     0.006
+    Logic, ties and antenna cells                57274     0.000     0.000    0.0073     0.007
+    Decoupling and fill cells                   156643     0.000     0.000    0.0572     0.057
+    SRAM macros                                      7     0.271     0.000    0.0020     0.273
+    Total                                       225035     4.560     1.905    0.0738     6.539
+
+    clock gates: 173, of which 0 pass edges in the window (0 at the first level)
+
+The idle power of release 1.1 is 6.539 mW, so the target of release 1.2 is
+2.616 mW. With the sign-off's workload power of run 13 (58.50 mW) and the
+workload's 4,804 cycles per subframe (14,413 for three), the average at the
+air interface's rate is 6.539 + (58.50 − 6.539) × 4,804 / 115,000 = 8.71 mW.
+A port register here is a register on a free clock leaf whose data input a
+data port reaches, or whose output reaches one, through logic alone, so the
+262 registers of the register file count as port registers in release 1.1.
+The gate check was not run, because release 1.1 has no region or BIST gate.
+On a copy of the netlist with the enable of one bank gate
+(``u_input.u_settings_gate``) tied high, ``make LAYOUT=eco1 test-idle-power``
+failed as it must::
+
+    FAIL gate u_input.u_settings_gate: 2048 rising edges passed in the idle window
+
