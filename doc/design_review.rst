@@ -128,6 +128,79 @@ Findings
      - The interface page states each outcome (sections "Access timing" and "BIST access"). The runs found no fault in the RTL; the testbench's own register model decoded all eight address bits and was corrected.
      - ``registers``, ``bist``
 
+Release 1.2
+-----------
+
+The plan's section on power between symbols was reviewed in the same way
+before design work (R12-1 to R12-5), and the specification's section "Clock
+gating" was then reviewed against the requirements by working the cases
+below through it, edge by edge (G-1 to G-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - A region enable registered from the input port register's valid rises one edge late: after a wait, symbol 0, subcarrier 0 is overwritten in the port register by subcarrier 1 before the front end gets an edge, so the settings copy and resynchronization point is lost. A memory-side enable formed only from a non-empty write queue never opens, since only a push on a memory-side edge fills the queue, so all 200 grid writes of a reference symbol are dropped.
+     - High
+     - Every enable is formed from register outputs without a further register and holds the valid of the stage that feeds the region from outside (input port buffer count, smoother write request, sequencer read requests), the valids inside the region and its pending work (specification, section "Clock gating").
+     - ``pace`` runs of the further testbench (first beat after 2,000 idle cycles, stops in mid-symbol and after symbol 13), locked ``workload``
+   * - R12-2
+     - With every region gated, ``rst_n`` alone never reached the input's index state or the sequencer's record of reference symbols where their bank gates opened only on a beat or a release step, so after a reset at symbol 9 the block released symbols 8 to 11 from stale slots. Register-file banks loading on write strobes kept a cell ID committed before ``axil_rst_n``, and the commit flag stayed unknown from power-up.
+     - High
+     - The domain's synchronized reset, straight from ``reset_sync``, is ORed into every gate whose registers have a reset, and the minimum reset lengths are derived again edge by edge (specification, section "Resets").
+     - Further testbench, each reset alone and both together after a long wait and from a busy state, with a beat and a register access in the first cycle after each; ``make xcheck``
+   * - R12-3
+     - The BIST select behind a gate opened only by the registered BIST enable keeps its power-up value, so a macro stays on the BIST side and functional writes are lost, and at BIST exit it loads the old enable on the last open edge and stays 1.
+     - High
+     - The select and its copy one cycle later stay on a free leaf. The BIST gate opens with the select, the copy and the core reset.
+     - ``make xcheck`` (every wrapper select and macro strobe known and inactive from power-up), further testbench BIST run followed by a decoded subframe
+   * - R12-4
+     - Release 1.1's idle was estimated at 8.6 mW, so the 40 % target came to 3.45 mW, while the port registers, the free tree that still serves them and the synchronizers put the floor at 3.4 to 3.5 mW.
+     - Medium
+     - The BIST port registers, which carry no functional traffic, go behind the BIST gate with unchanged access timing.
+     - ``make idle-power`` on the release 1.1 layout (run 14, 6.539 mW measured) and on release 1.2
+   * - R12-5
+     - Nothing observes the gating: a region enable stuck high, or an OR term that the workload keeps high, changes no output of the locked testbench.
+     - Medium
+     - The idle script fails when any region gate or the BIST gate passes an edge in the idle window after a short drain.
+     - ``make idle-power``, and ``make test-idle-power`` with one region enable tied high
+   * - G-1
+     - The new gate of the sequencer's fetch counters opened only when a release started or its stream took a read. A stream that filled its four words and then popped one with no read in that cycle kept its count of held words at 4, never fetched again, and the next release gave wrong elements. Its last-fetch flag also stuck at 1 and held the back end's gate open.
+     - Medium
+     - The fetch gate clocks only the remaining count, address and index of each stream. The count of held words and the last-fetch flag stay on the back end's clock, whose enable covers them.
+     - ``workload``, further testbench runs, ``make idle-power`` (back end's gate closed after the drain)
+   * - G-2
+     - The BIST input and output registers, the holding registers and the ``BREAK`` clear pulse lie on port paths but sit behind gates. A gated branch that is not balanced with the free port leaves takes the 13 ps of hold margin that release 1.1 had from ``bist_din`` to the BIST write data, and the port window.
+     - Medium
+     - These registers are named as port registers behind gates. The clock tree builds the BIST and register-file branches to the insertion delay of the free port leaves, and hold at their inputs is repaired in the flow.
+     - Sign-off ``clocks`` and ``slack`` of the release 1.2 layout, ten worst endpoints in the release record
+   * - G-3
+     - The wrappers drive A_REN high whenever a macro is not written, so the seven ungated macros draw 0.27 mW of clock power while the block waits (0.35 pJ and 0.32 pJ per edge in the kit's typical Liberty).
+     - Low
+     - A_REN is high only for a selected read, so A_MEN, A_WEN and A_REN are all low between accesses.
+     - ``make idle-power`` (macro group), ``make xcheck``
+   * - G-4
+     - The reset term opens every gate whose registers have a reset for as long as the reset is held, so a block parked in reset draws more than release 1.1 in the same state. Only the time interpolator's valid line, the wrappers' read flags and the BIST registers, which have no reset, need edges in reset.
+     - Low
+     - The plan's rule stands, so that every reset reaches every register at the same edges as in release 1.1. The power of a block held in reset is stated in the integration notes.
+     - Locked ``reset_core``, ``reset_axil``, ``reset_both``; the power held in reset is not measured
+   * - G-5
+     - No document gave the drain before the idle window, so the idle script could fail a correct design or hide a term that closes late.
+     - Low
+     - The specification gives the drain bound, and the idle script starts its window after it.
+     - ``make idle-power``
+   * - G-6
+     - "The gated clock of a region is the clk of its modules" is wrong for the input, the output, the BIST access and the SRAM wrappers. Read literally, the input's port buffer sits on the front end's clock, which opens only once the buffer holds a beat, so the first beat after a wait is never loaded.
+     - Low
+     - The specification lists the modules that take both the free clock and their region's clock, and which registers use each.
+     - Further testbench, first beat after 2,000 idle cycles
+
 Checked and found sound
 -----------------------
 

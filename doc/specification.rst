@@ -434,6 +434,338 @@ so it is always a whole set: the set from before a commit, the set after
 it, or the reset values. A commit whose write completed before the register
 reset reached the register file is lost with the rest of that set.
 
+Reset edges with clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate whose registers have a reset takes the reset of its domain
+into its enable, straight from the second stage of the synchronizer (section
+"Clock gating"). The gates therefore open at the edge after the one at which
+the asynchronous resets act, and stay open until the domain is released. For
+``rst_n`` at its minimum, sampled low at ``clk`` edges −4 to −1 and high from
+edge 0:
+
+====== ====================================================================
+Edge   Core domain
+====== ====================================================================
+−4     First synchronizer stage low
+−3     Second stage low. The asynchronous resets act after this edge, and
+       the reset term opens every core gate from the next edge on.
+−2     First edge through every gate. The registers without a reset load
+       from cleared registers in front of them: the time interpolator's
+       valid line (first stage), the SRAM wrappers' read flags, and the
+       BIST strobes, macro selects, read tracking and ``bist_dout``.
+−1     Second edge through every gate. The time interpolator's valid line
+       is clear.
+0      First stage high.
+1      Second stage high. Last edge with the reset term, so every gate is
+       still open. The domain is released after this edge.
+2      Each gate opens on its own enable only. The ready outputs rise after
+       this edge, as without gating.
+====== ====================================================================
+
+The deepest register without a reset, the two-stage valid line of the time
+interpolator, needs two edges through the back end's gate, and the minimum
+reset gives four. The BIST gate and the SRAM wrappers need one. So the
+minimum stays at 4 ``clk`` cycles, which the synchronizer and one whole
+``axil_clk`` cycle set as before.
+
+For ``axil_rst_n`` sampled low at ``axil_clk`` edges −2 and −1, the register
+file is in reset after edge −1 and released after edge 1, and its gates are
+open at edges 0 and 1 through their reset term. Every register behind them
+has an asynchronous reset and needs no edge, and the handshake registers sit
+on free leaves. The minimum stays at 2 ``axil_clk`` cycles.
+
+Clock gating
+------------
+
+At the air interface's pace the block works about 4 % of the time, so its
+clock is stopped wherever there is no work. Between the root of the core
+clock and any flip-flop there are at most two gates. Near the root, one gate
+per region and one for the BIST registers stop a whole part of the block.
+Below them, the bank gates of each unit open only for the registers that
+load. Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en``
+as its test enable, so every gate passes the clock in shift mode.
+
+Regions
+~~~~~~~
+
+=================== ==========================================================
+Gate (top level)    Registers behind it
+=================== ==========================================================
+``u_front_gate``    ``axis_input`` except its port registers and settings
+                    copy (index check and sequence state, read pointer of
+                    the port buffer, ``BREAK``, buffer write request, pilot
+                    beats, release decision), ``pilot_extract`` with
+                    ``crs_generator``, ``freq_smoother`` with its eight
+                    recursions and the reciprocal store, ``noise_estimator``
+``u_memory_gate``   ``channel_grid`` (write queues, macro input registers,
+                    slot tables, read return) and ``symbol_buffer`` (skid
+                    register, macro input registers, read pipeline, bank
+                    multiplexer, pair register), with the read capture
+                    registers of all seven SRAM wrappers
+``u_back_gate``     ``release_sequencer``, ``pair_interp``, ``time_interp``,
+                    ``pair_combiner``, ``llr_demapper``, and ``llr_output``
+                    except its port registers (output buffer with its
+                    pointers and count, credit return)
+``u_bist_gate``     ``bist_access`` except the select and its copy: strobes,
+                    macro selects, address, write data, mask, read tracking
+                    and ``bist_dout``
+=================== ==========================================================
+
+The gated clock of a region is the ``clk`` of its modules, and their bank
+gates hang below it as the second level. Four modules take the free core
+clock as well, for the registers that must load without warning:
+
+================= ===================================== ============================
+Module            On the free clock                     On the gated clock
+================= ===================================== ============================
+``axis_input``    Port buffer, its pointers and count,  Everything else (front end)
+                  ``s_axis_tready``, settings gate
+``llr_output``    ``m_axis_*`` port registers           Output buffer, pointers,
+                                                        count, credit (back end)
+``bist_access``   ``active`` and ``active_last``        Everything else (BIST gate)
+SRAM wrappers     The macro's ``A_CLK``                 Capture registers (memory
+                                                        side, then the capture gate)
+================= ===================================== ============================
+
+The SRAM macros thus take the ungated core clock, and their capture
+registers sit behind the memory side's gate and the wrapper's own capture
+gate.
+
+The register file has one level of gates on ``axil_clk``: one for each byte
+lane of each holding register (14 in all), one for the committed set and one
+for the pulse that clears ``BREAK``. A lane's gate opens on the write that
+completes on its register with the lane's strobe set, the committed set's on
+a commit, and the clear pulse's while the pulse is to be raised or dropped.
+These enables come from the AXI4-Lite inputs through the write decode, which
+the registers' hold multiplexers used in release 1.1.
+
+Enables
+~~~~~~~
+
+A gate must be open at every edge at which a flip-flop behind it loads. We
+therefore form the enable of each region gate as the OR of the enables of
+all bank gates in the region and the load conditions of all flip-flops that
+sit on the region's clock directly. Every term is a register output, or a
+comparison of register outputs in the same cycle, and the OR goes straight
+to the gate's latch with no further register. R\ :sub:`core` is the core
+reset, high while the second stage of ``u_core_reset`` holds the domain in
+reset. Names are those of the RTL, below the instance named first.
+
+Front end, E\ :sub:`front` = R\ :sub:`core` OR any of:
+
+=============================================== =============================================
+Term                                            Work it stands for
+=============================================== =============================================
+``u_input``: ``count`` ≠ 0                      A beat in the port buffer, the valid of the
+                                                stage that feeds the region
+``u_axil_regs``: ``break_clear``                A ``BREAK`` clear from the register file
+``u_input``: ``break_clear_last``,              ``BREAK`` being cleared or set
+``break_event``, ``break_set_last``
+``u_input``: ``write_valid``                    A buffer write that waits for the memory side
+``u_input``: ``pilot_valid``, ``pilot_start``,  A pilot beat, a new grid slot or a release
+``reference_start``, ``release_valid``          decision, to be taken and cleared
+``u_pilots``: ``delay_valid`` ≠ 0,              Pilot delay line, sequence generator setup,
+``pilot_valid``, ``u_crs.setup_stage`` ≠ 0      estimates
+``u_smoother``: ``grid_write_valid``,           A grid write request, a finished reciprocal
+``recip_done``                                  set
+``u_noise``: ``beat_valid``, ``square_valid``,  Block sums and the reciprocal division
+``block_done``, ``dividing``, ``out_valid``
+=============================================== =============================================
+
+Memory side, E\ :sub:`memory` = R\ :sub:`core` OR any of:
+
+=============================================== =============================================
+Term                                            Work it stands for
+=============================================== =============================================
+``u_smoother``: ``grid_write_valid``            The smoother's write request
+``u_input``: ``write_valid``                    The input's buffer write request
+``u_input``: ``reference_start``                Slot table entry of a new grid slot
+``u_sequencer``: ``grid_read_valid`` (either    The sequencer's grid read requests, formed
+port)                                           from its state and fetch counters
+``u_sequencer``: ``buffer_read_valid``          The sequencer's buffer read request
+``u_grid``, each port: ``queue_count`` ≠ 0,     Queued writes, macro access, a slot's last
+``macro_select``, ``macro_write``,              write being reported, words on their way back
+``written_next``, ``written``,
+``return_valid_delay`` ≠ 0, ``return_valid``
+``u_buffer``: ``skid_valid``, each bank's       A held write, macro access, reads in the
+``macro_select`` and ``macro_write``,           capture and bank multiplexer stages
+``read_valid_delay`` ≠ 0, ``select_valid``
+Each SRAM wrapper: ``read_issued``, and a read  A word to capture at the macro pins
+at the macro inputs (A_MEN with A_REN)
+=============================================== =============================================
+
+Back end, E\ :sub:`back` = R\ :sub:`core` OR any of:
+
+=============================================== =============================================
+Term                                            Work it stands for
+=============================================== =============================================
+``u_input``: ``release_valid``,                 A decided release, a grid slot and
+``reference_start``                             reciprocal set started again
+``u_smoother``: ``recip_done``                  A finished reciprocal set
+``u_grid``: ``written`` (either port),          A finished grid slot, returned grid words
+``return_valid`` (either port)
+``u_buffer``: ``select_valid`` and              A pair of samples for the combiner
+``select_second`` (``pair_valid``)
+``u_sequencer``: ``queue_count`` ≠ 0,           A release pending or running
+``state`` ≠ IDLE
+``u_sequencer``: ``fetch_last`` ≠ 0,            Fetch, read and tag pipelines of the
+``read_issued``, ``buffer_read_valid``,         sequencer
+``control_valid``, ``tag_valid`` ≠ 0
+``u_pair_interp``: ``phase`` ≠ 0,               The datapath stages
+``u_time_interp``: ``valid_pipe`` ≠ 0,
+``u_combiner``: ``pair_stage`` ≠ 0,
+``u_demapper``: ``valid_pipe`` ≠ 0
+``u_output``: ``count`` ≠ 0,                    Elements in the output buffer or at the port,
+``m_axis_tvalid``, ``credit_return`` ≠ 0        and credits on their way back
+=============================================== =============================================
+
+``m_axis_tvalid`` is a port register on a free leaf, and it is a term
+because the handshake that takes its element returns a credit through the
+back end.
+
+Each term covers one group of loads. A bank gate's enable is formed from the
+same valids, for example ``u_request_gate`` in the input opens on a stored
+beat, which needs a beat in the port buffer. A flip-flop on the region clock
+loads when its next value differs from its present one. For a valid flag
+that happens when the stage before it is valid or the flag itself is set,
+so both are terms, and a counter or pointer changes only on the push or pop
+that such a valid qualifies. Data registers that move with a valid line
+stage by stage (tags, bank numbers, ``read_second``, the reported grid slot,
+the reciprocal set number) are clocked at the same edges as their valid, so
+they hold the value of release 1.1 whenever their valid is set. With the
+valid low their value can differ from release 1.1, and no logic reads it
+then.
+
+For example, when the input has been idle and a beat is accepted at edge
+*t*, ``count`` is 1 after edge *t*, so E\ :sub:`front` is high in the next
+cycle and the index check takes the beat at edge *t* + 1, as in release 1.1.
+Its buffer write request raises E\ :sub:`memory` in the cycle before the
+write enters the macro's input registers.
+
+The settings copy of the input (front-end cell ID, shift and coefficient,
+pending and earlier sets) is loaded at the edge that accepts symbol 0,
+subcarrier 0, and no register announces that edge. Its bank gate
+``u_settings_gate`` therefore hangs directly below the root, opened by the
+accepting handshake (``s_axis_tvalid``, ``s_axis_tready`` and the index in
+``s_axis_tuser``), as in release 1.1, or R\ :sub:`core`.
+
+Besides the bank gates of release 1.1, the following registers that used to
+load on free leaves get bank gates of their own below their region:
+
+============================================= =================================================
+Registers                                     Bank gate enable
+============================================= =================================================
+Input sequence state and port buffer read     A beat leaves the port buffer (``fire``), or
+pointer                                       R\ :sub:`core`
+Grid slot tables, one gate per slot           ``reference_start`` for that slot, or
+                                              R\ :sub:`core`
+Sequencer release registers (type, symbols,   A release starts, or R\ :sub:`core`
+slots, reciprocal set, count)
+Sequencer fetch position (words still to      A release starts or that stream takes a read,
+fetch, address, index), one gate per port     or R\ :sub:`core`
+and stream
+============================================= =================================================
+
+The count of words that each stream holds and its last-fetch flag also
+change when ``pair_interp`` pops a word, with no read in that cycle, so
+they stay on the back end's clock, where ``state`` ≠ IDLE covers them.
+
+BIST gate
+~~~~~~~~~
+
+``bist_en`` is registered with the core reset into the select ``active``
+(interface page, section "BIST access"), and ``active`` is copied one cycle
+later into ``active_last``. Both sit on free leaves, so the select is known
+from the first edges of the first core reset and falls at the first edge
+after access ends. The BIST gate opens on
+
+   E\ :sub:`bist` = ``active`` OR ``active_last`` OR R\ :sub:`core`
+
+BIST access is honoured only while the core is in reset, so the gate is then
+open through R\ :sub:`core` and the access timing of release 1.1 holds.
+When access ends by the release of the core reset, ``active`` keeps the gate
+open for one more edge, at which the strobes, macro selects, read tracking
+and ``bist_dout`` load 0, and ``active_last`` for one edge after that. The
+gate then closes with all of them at 0. The address, data and mask
+registers keep their last values, which no macro takes while ``active`` is
+low.
+
+Ungated registers
+~~~~~~~~~~~~~~~~~
+
+These registers load on free leaves of the clock trees:
+
+================= ================================================================ ======
+Module            Registers                                                        Bits
+================= ================================================================ ======
+``axis_input``    Port buffer (two entries of 48 sample and 17 index bits), its    136
+                  write pointer, fill count and count of subframe starts, and
+                  ``s_axis_tready``
+``llr_output``    ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,            55
+                  ``m_axis_tvalid``
+``axil_regs``     ``awready``, ``wready``, ``bvalid``, ``arready``, ``rvalid``,    81
+                  held address and data flags, held address, data and strobe,
+                  ``rdata``
+``bist_access``   The select ``active`` and its copy ``active_last``               2
+``reset_sync``    Both stages of each synchronizer                                 4
+================= ================================================================ ======
+
+The port registers load through a hold multiplexer and stay on free leaves,
+so that they sit within the window around the mean clock arrival at which
+the port budgets are timed. Some registers on port paths carry no traffic
+while the block waits and sit behind gates: the BIST input registers and
+``bist_dout`` behind the BIST gate, and the holding registers and the
+``BREAK`` clear pulse behind the register file's gates. The clock trees give
+these gated branches the insertion delay of the free port leaves, so that
+they meet the same window, and hold at their inputs is repaired in the
+layout. The count of subframe starts belongs to the port
+buffer, since it rises at the accepting edge. The enables themselves are
+combinational, and ``active_last`` is the only register added for them. The
+seven SRAM macros take the ungated core clock. Outside BIST, each wrapper
+holds A_MEN, A_WEN and A_REN low while its macro has no access, so a waiting
+macro draws no clock power.
+
+Reset terms
+~~~~~~~~~~~
+
+Every gate whose registers have a reset takes its domain's reset, straight
+from the second stage of the synchronizer, into its enable: the three region
+gates, the BIST gate, the input's settings and sequence gates, the grid's
+slot gates, the sequencer's release, decided-set, active-set and fetch
+gates, and every register-file gate (with the register reset). A reset
+therefore reaches every register at the same edges as in release 1.1, and
+the registers without a reset behind the region and BIST gates are loaded
+from reset values while it lasts (section "Resets"). The bank gates of
+registers without a reset keep the enables of release 1.1. The registers
+with a reset are cleared asynchronously and need no edge, so the reset term
+matters only for those without one, but it keeps the gates open for as long
+as a reset is held. A block held in reset therefore draws the clock power of
+the regions, which the integration notes give.
+
+Drain
+~~~~~
+
+With ``m_axis_tready`` high, every region gate and the BIST gate are closed
+from 64 ``clk`` cycles after the later of the last accepted beat and the
+last element of the last release, and stay closed until the next beat, the
+next register write that raises a term, or a reset. The longest tails are
+the noise estimator's division after the last beat of a reference symbol
+(about 19 cycles) and the datapath after a release's last read (about 18
+cycles). The idle power check starts its window 64 cycles after the last
+element.
+
+Wake-up
+~~~~~~~
+
+``s_axis_tready`` is a port register on a free leaf and is formed exactly
+as in release 1.1, so no wake-up ever lowers it. Every region enable holds
+the valid of each stage that feeds the region, so each step from the
+accepted beat to the release decision, the start of the release and its
+first element loads at the same edge as in release 1.1. The first release
+after a wait therefore starts on the same cycle, and the block's outputs
+are those of release 1.1 cycle for cycle.
+
 Modes
 -----
 
@@ -444,8 +776,9 @@ Mode        ``clk``        ``axil_clk``       Inputs
 ``shift``   25 MHz         25 MHz             ``scan_en`` = 1, ``test_mode`` = 1
 =========== ============== ================== =========================================
 
-Every flip-flop is a scan flip-flop. Register banks with an enable are clock
-gated, with ``scan_en`` as the test enable of every gate. The registers at
+Every flip-flop is a scan flip-flop. The clock is gated in regions and in
+register banks (section "Clock gating"), with ``scan_en`` as the test enable
+of every gate, so each gate passes the clock in shift mode. The registers at
 the stream and register ports load through a hold multiplexer and sit on
 ungated clock leaves, so that they stay within the window around the mean
 clock arrival at which the port budgets are timed.
