@@ -4,9 +4,12 @@
 // data, in whichever order they came, and a read returns the register as it
 // was at the edge that accepted its address. STATUS shows the core's BREAK and
 // SYNCED bits, and writing 1 to BREAK sends the core a one-cycle clear.
+// The handshake registers load on free leaves, the registers behind them
+// through clock gates opened by the write strobes.
 module axil_regs (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -72,6 +75,9 @@ module axil_regs (
   logic [31:0] modulation_low;
   logic [17:0] modulation_high;
   logic [24:0] allocation_holding;
+  logic        coeff_clk;
+  logic        commit_clk;
+  logic        clear_clk;
   logic        read_accepted;
   logic        read_response_next;
   logic [31:0] read_value;
@@ -123,43 +129,124 @@ module axil_regs (
   assign commit = write_done & (write_address == ADDRESS_COMMIT) & write_strobe[0] & write_data[0];
   assign clear_break = write_done & (write_address == ADDRESS_STATUS) & write_strobe[0] & write_data[0];
 
-  // Every register here is reached from the AXI4-Lite inputs, through its
-  // data or its enable, so all of them load through hold multiplexers and
-  // stay on ungated leaves of the clock tree.
+  // Holding registers, one clock gate per byte lane. A gate opens on the
+  // write of its lane and on the register reset.
+  for (genvar b = 0; b < 2; b++) begin : g_cell_id
+    localparam int WIDTH = (b == 0) ? 8 : 1;
+    logic             lane_clk;
+    logic [WIDTH-1:0] lane;
 
-  // holding registers
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      cell_id_holding <= '0;
-      coeff_holding <= COEFF_RESET;
-      modulation_low <= '0;
-      modulation_high <= '0;
-      allocation_holding <= '1;
-    end else begin
-      if (write_cell_id && write_strobe[0]) cell_id_holding[7:0] <= write_data[7:0];
-      if (write_cell_id && write_strobe[1]) cell_id_holding[8] <= write_data[8];
-      if (write_coeff && write_strobe[0]) coeff_holding <= write_data[5:0];
-      for (int b = 0; b < 4; b++) begin
-        if (write_modulation_low && write_strobe[b]) modulation_low[8*b +: 8] <= write_data[8*b +: 8];
-      end
-      if (write_modulation_high && write_strobe[0]) modulation_high[7:0] <= write_data[7:0];
-      if (write_modulation_high && write_strobe[1]) modulation_high[15:8] <= write_data[15:8];
-      if (write_modulation_high && write_strobe[2]) modulation_high[17:16] <= write_data[17:16];
-      if (write_allocation && write_strobe[0]) allocation_holding[7:0] <= write_data[7:0];
-      if (write_allocation && write_strobe[1]) allocation_holding[15:8] <= write_data[15:8];
-      if (write_allocation && write_strobe[2]) allocation_holding[23:16] <= write_data[23:16];
-      if (write_allocation && write_strobe[3]) allocation_holding[24] <= write_data[24];
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      ((write_cell_id && write_strobe[b]) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge reset_n) begin
+      if (!reset_n)
+        lane <= '0;
+      else
+        lane <= write_data[8*b +: WIDTH];
     end
+
+    assign cell_id_holding[8*b +: WIDTH] = lane;
+  end
+
+  clock_gate u_coeff_gate (
+    .clk         (clk),
+    .enable      ((write_coeff && write_strobe[0]) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (coeff_clk)
+  );
+
+  always_ff @(posedge coeff_clk or negedge reset_n) begin
+    if (!reset_n)
+      coeff_holding <= COEFF_RESET;
+    else
+      coeff_holding <= write_data[5:0];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_modulation_low
+    logic       lane_clk;
+    logic [7:0] lane;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      ((write_modulation_low && write_strobe[b]) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge reset_n) begin
+      if (!reset_n)
+        lane <= '0;
+      else
+        lane <= write_data[8*b +: 8];
+    end
+
+    assign modulation_low[8*b +: 8] = lane;
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_modulation_high
+    localparam int WIDTH = (b == 2) ? 2 : 8;
+    logic             lane_clk;
+    logic [WIDTH-1:0] lane;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      ((write_modulation_high && write_strobe[b]) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge reset_n) begin
+      if (!reset_n)
+        lane <= '0;
+      else
+        lane <= write_data[8*b +: WIDTH];
+    end
+
+    assign modulation_high[8*b +: WIDTH] = lane;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_allocation
+    localparam int WIDTH = (b == 3) ? 1 : 8;
+    logic             lane_clk;
+    logic [WIDTH-1:0] lane;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      ((write_allocation && write_strobe[b]) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge reset_n) begin
+      if (!reset_n)
+        lane <= '1;
+      else
+        lane <= write_data[8*b +: WIDTH];
+    end
+
+    assign allocation_holding[8*b +: WIDTH] = lane;
   end
 
   // committed set
-  always_ff @(posedge clk or negedge reset_n) begin
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge reset_n) begin
     if (!reset_n) begin
       cell_id <= '0;
       coeff <= COEFF_RESET;
       modulation <= '0;
       allocation <= '1;
-    end else if (commit) begin
+    end else begin
       cell_id <= cell_id_holding;
       coeff <= coeff_holding;
       modulation <= {modulation_high, modulation_low};
@@ -168,12 +255,18 @@ module axil_regs (
   end
 
   // BREAK itself is kept in the core domain, which clears it on this pulse.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_break || break_clear || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge reset_n) begin
+    if (!reset_n)
       break_clear <= 1'b0;
-    end else begin
+    else
       break_clear <= clear_break;
-    end
   end
 
   // read handshake

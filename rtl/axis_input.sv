@@ -5,9 +5,12 @@
 // pilot extraction; anything else is a break, after which beats are dropped
 // up to the next symbol 0, subcarrier 0. The last beat of a reference symbol
 // decides its release, with the pending set as it stood when that beat was
-// accepted.
+// accepted. The port buffer and the settings copy load at accepting edges
+// and run on port_clk, the ungated core clock, and the rest on the front
+// end's gated clock.
 module axis_input (
   input  logic        clk,
+  input  logic        port_clk,
   input  logic        reset_n,
   input  logic        scan_en,
 
@@ -70,7 +73,10 @@ module axis_input (
   output logic [1:0]  release_grid_slot,
   output logic        release_recip_set,
   output logic [49:0] release_modulation,
-  output logic [24:0] release_allocation
+  output logic [24:0] release_allocation,
+
+  // loads pending, for the front end's clock gate
+  output logic        activity
 );
 
   // release types by closing symbol
@@ -142,11 +148,12 @@ module axis_input (
   logic        request_clk;
   logic        pilot_load;
   logic        pilot_clk;
+  logic        sequence_clk;
 
   // port buffer, two entries loaded in place
   assign accept = s_axis_tvalid & s_axis_tready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (accept && !write_pointer) begin
       entry_data[0] <= s_axis_tdata;
       entry_user[0] <= s_axis_tuser;
@@ -159,17 +166,14 @@ module axis_input (
 
   assign count_next = count + {1'b0, accept} - {1'b0, fire};
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge port_clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       count <= '0;
       s_axis_tready <= 1'b0;
     end else begin
       if (accept)
         write_pointer <= ~write_pointer;
-      if (fire)
-        read_pointer <= ~read_pointer;
       count <= count_next;
       s_axis_tready <= (count_next < 2'd2);
     end
@@ -196,9 +200,11 @@ module axis_input (
 
   assign port_start = accept && first_of_subframe(s_axis_tuser[16:9], s_axis_tuser[8:0]);
 
+  // No register announces the accepting edge, so this gate hangs below the
+  // root, next to the port buffer.
   clock_gate u_settings_gate (
-    .clk         (clk),
-    .enable      (port_start),
+    .clk         (port_clk),
+    .enable      (port_start || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );
@@ -227,7 +233,7 @@ module axis_input (
   // ahead of its turn, so a release decided by a beat in front of it takes
   // the set from before. Only one beat fits behind the head, so one earlier
   // set is enough.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge port_clk or negedge reset_n) begin
     if (!reset_n)
       starts_waiting <= '0;
     else
@@ -276,9 +282,17 @@ module axis_input (
                 || (take && reference && symbol_begin && busy[next_grid]);
   assign fire = head_valid && !blocked;
 
-  // sequence state
-  always_ff @(posedge clk or negedge reset_n) begin
+  // sequence state, loaded as a beat leaves the port buffer
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (fire || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge reset_n) begin
     if (!reset_n) begin
+      read_pointer <= 1'b0;
       synced <= 1'b0;
       first_zero <= 1'b0;
       expected_symbol <= '0;
@@ -294,7 +308,8 @@ module axis_input (
       next_grid <= '0;
       current_set <= 1'b0;
       next_set <= 1'b0;
-    end else if (fire) begin
+    end else begin
+      read_pointer <= ~read_pointer;
       if (take) begin
         synced <= 1'b1;
         if (!take_match)
@@ -449,5 +464,18 @@ module axis_input (
     release_grid_slot <= current_grid;
     release_recip_set <= current_set;
   end
+
+  // loads pending in the front end: a beat at the head of the port buffer,
+  // its requests and pulses still to clear, and BREAK
+  assign activity = head_valid
+                 || write_valid
+                 || pilot_valid
+                 || pilot_start
+                 || reference_start
+                 || release_valid
+                 || break_event
+                 || break_set_last
+                 || break_clear
+                 || break_clear_last;
 
 endmodule

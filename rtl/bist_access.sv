@@ -4,9 +4,12 @@
 // named by bist_sel. Read data of that macro is returned on bist_dout three
 // edges after the strobe was sampled and holds until the next read returns.
 // Nothing here is reset, because the block must work while the core reset
-// is asserted, so every control register is reloaded on each edge instead.
+// is asserted, so every control register is reloaded on each edge of clk
+// instead. That clock is gated by the select, its copy and the core reset,
+// and the select and its copy load on select_clk, the ungated core clock.
 module bist_access (
   input  logic             clk,
+  input  logic             select_clk,
   input  logic             core_reset_n,
   input  logic             bist_en,
   input  logic [2:0]       bist_sel,
@@ -17,6 +20,7 @@ module bist_access (
   input  logic             bist_ren,
   output logic [63:0]      bist_dout,
   output logic             active,
+  output logic             active_last,
   output logic [6:0]       macro_select,
   output logic             write,
   output logic             read,
@@ -46,16 +50,21 @@ module bist_access (
     end
   end
 
+  // The select and its copy stay on free leaves, so the select is known from
+  // the first reset and falls at the first edge after access ends.
+  always_ff @(posedge select_clk) begin
+    active <= allowed;
+    active_last <= active;
+  end
+
   // strobes
   always_ff @(posedge clk) begin
-    active <= allowed;
     write <= allowed & bist_wen;
     read <= allowed & bist_ren;
     macro_select <= select_decoded;
   end
 
-  // These registers sit at the BIST ports and load on every edge without a
-  // clock gate, so that they stay on ungated leaves of the clock tree.
+  // port registers
   always_ff @(posedge clk) begin
     selected <= bist_sel;
     address <= bist_addr;

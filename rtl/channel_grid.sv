@@ -4,6 +4,7 @@
 // grid also keeps the pilot offsets and shift of each slot's symbol.
 module channel_grid (
   input  logic               clk,
+  input  logic               macro_clk,
   input  logic               reset_n,
   input  logic               scan_en,
 
@@ -42,10 +43,15 @@ module channel_grid (
   input  logic        [8:0]  bist_address,
   input  logic        [31:0] bist_write_data,
   input  logic        [31:0] bist_mask,
-  output logic [3:0][31:0]   bist_read_data
+  output logic [3:0][31:0]   bist_read_data,
+
+  // loads pending, for the memory side's clock gate
+  output logic               activity
 );
 
   localparam int QUEUE_DEPTH = 4;
+
+  logic [1:0]                port_activity;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [2:0]        queue_count;
@@ -69,6 +75,7 @@ module channel_grid (
     logic [1:0]        return_valid_delay;
     logic [1:0]        return_tag_delay;
     logic [1:0][31:0]  link_read_data;
+    logic [1:0]        link_activity;
 
     // write queue
     assign queue_push = write_valid && (write_port == p);
@@ -167,12 +174,14 @@ module channel_grid (
     for (genvar j = 0; j < 2; j++) begin : g_link
       sram_512x32 u_link (
         .clk             (clk),
+        .macro_clk       (macro_clk),
         .scan_en         (scan_en),
         .select          (macro_select),
         .write           (macro_write),
         .address         (macro_address),
         .write_data      ({4'b0, macro_data[28*j +: 28]}),
         .read_data       (link_read_data[j]),
+        .activity        (link_activity[j]),
         .bist_active     (bist_active),
         .bist_select     (bist_select[2*p+j]),
         .bist_write      (bist_write),
@@ -202,6 +211,18 @@ module channel_grid (
     end
 
     assign return_data[p] = {link_read_data[1][27:0], link_read_data[0][27:0]};
+
+    // the tags follow the valid line, so they need no term of their own
+    assign port_activity[p] = write_valid
+                           || read_valid[p]
+                           || (queue_count != 3'd0)
+                           || macro_select
+                           || macro_write
+                           || written_next
+                           || written[p]
+                           || (return_valid_delay != 2'd0)
+                           || return_valid[p]
+                           || (link_activity != 2'd0);
   end
 
   // slot settings, a fourth entry only to keep the tables a power of two
@@ -210,19 +231,37 @@ module channel_grid (
   assign slot_v_mod3[3] = '0;
 
   for (genvar g = 0; g < 3; g++) begin : g_slot
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic       slot_clk;
+    logic [2:0] offset_0;
+    logic [2:0] offset_1;
+    logic [1:0] v_mod3;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((reference_start && reference_grid_slot == g) || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge reset_n) begin
       if (!reset_n) begin
-        slot_offset_0[g] <= '0;
-        slot_offset_1[g] <= '0;
-        slot_v_mod3[g] <= '0;
-      end else if (reference_start && reference_grid_slot == g) begin
-        slot_offset_0[g] <= reference_late ? ((reference_v_shift >= 3'd3) ? reference_v_shift - 3'd3 : reference_v_shift + 3'd3)
-                                           : reference_v_shift;
-        slot_offset_1[g] <= reference_late ? reference_v_shift
-                                           : ((reference_v_shift >= 3'd3) ? reference_v_shift - 3'd3 : reference_v_shift + 3'd3);
-        slot_v_mod3[g] <= (reference_v_shift >= 3'd3) ? 2'(reference_v_shift - 3'd3) : 2'(reference_v_shift);
+        offset_0 <= '0;
+        offset_1 <= '0;
+        v_mod3 <= '0;
+      end else begin
+        offset_0 <= reference_late ? ((reference_v_shift >= 3'd3) ? reference_v_shift - 3'd3 : reference_v_shift + 3'd3)
+                                   : reference_v_shift;
+        offset_1 <= reference_late ? reference_v_shift
+                                   : ((reference_v_shift >= 3'd3) ? reference_v_shift - 3'd3 : reference_v_shift + 3'd3);
+        v_mod3 <= (reference_v_shift >= 3'd3) ? 2'(reference_v_shift - 3'd3) : 2'(reference_v_shift);
       end
     end
+
+    assign slot_offset_0[g] = offset_0;
+    assign slot_offset_1[g] = offset_1;
+    assign slot_v_mod3[g] = v_mod3;
   end
+
+  assign activity = (port_activity != 2'd0) || reference_start;
 
 endmodule

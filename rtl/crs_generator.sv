@@ -16,7 +16,8 @@ module crs_generator (
   input  logic       next,
   output logic       ready,
   output logic       c_even,
-  output logic       c_odd
+  output logic       c_odd,
+  output logic       activity
 );
 
   localparam int LATENCY = 3;
@@ -132,5 +133,7 @@ module crs_generator (
   // current pilot
   assign c_even = x1[0] ^ x2[0];
   assign c_odd = x1[1] ^ x2[1];
+
+  assign activity = start || next || (setup_stage != '0);
 
 endmodule

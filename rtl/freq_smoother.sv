@@ -49,7 +49,10 @@ module freq_smoother (
   output logic               recip_done_set,
   input  logic               recip_read_set,
   input  logic        [4:0]  recip_read_block,
-  output logic        [15:0] recip_read_value
+  output logic        [15:0] recip_read_value,
+
+  // loads pending, for the front end's clock gate
+  output logic               activity
 );
 
   logic [3:0]               link_enable;
@@ -171,5 +174,8 @@ module freq_smoother (
   end
 
   assign recip_read_value = recip_store[recip_read_set][recip_read_block];
+
+  // recip_done_set is read only with recip_done, so it needs no term
+  assign activity = pilot_valid || grid_write_valid || noise_valid || recip_done;
 
 endmodule

@@ -20,7 +20,8 @@ module llr_demapper #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [35:0]          llr,
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic                 activity
 );
 
   localparam int LATENCY = 5;
@@ -185,5 +186,7 @@ module llr_demapper #(
   end
 
   assign out_valid = valid_pipe[LATENCY-1];
+
+  assign activity = in_valid || (valid_pipe != '0);
 
 endmodule

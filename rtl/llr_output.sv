@@ -1,11 +1,14 @@
 // Output buffer and LLR stream. Elements that are sent wait here for
 // m_axis_tready; the others are dropped on arrival. Every place freed, by a
 // handshake or a drop, goes back to the sequencer as a credit, so the
-// pipelines in front never have to stall.
+// pipelines in front never have to stall. The port registers run on
+// port_clk, the ungated core clock, and the buffer on the back end's gated
+// clock.
 module llr_output #(
   parameter int ENTRIES = 23
 ) (
   input  logic        clk,
+  input  logic        port_clk,
   input  logic        reset_n,
   input  logic        scan_en,
 
@@ -21,7 +24,10 @@ module llr_output #(
   output logic        m_axis_tvalid,
   input  logic        m_axis_tready,
 
-  output logic [1:0]  credit_return
+  output logic [1:0]  credit_return,
+
+  // loads pending, for the back end's clock gate
+  output logic        activity
 );
 
   localparam int POINTER = $clog2(ENTRIES);
@@ -104,7 +110,7 @@ module llr_output #(
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> (32'(count) < ENTRIES) || from_buffer);
 
   // port registers, loaded through a hold multiplexer
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge port_clk or negedge reset_n) begin
     if (!reset_n)
       m_axis_tvalid <= 1'b0;
     else if (port_free)
@@ -118,14 +124,14 @@ module llr_output #(
   assign port_entry = from_buffer ? head_entry : {in_tag[0], in_tag[18:2], in_llr};
 
   // tlast is a control output, so it is reset like tvalid
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge port_clk or negedge reset_n) begin
     if (!reset_n)
       m_axis_tlast <= 1'b0;
     else if (port_load)
       m_axis_tlast <= port_entry[53];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (port_load) begin
       m_axis_tuser <= port_entry[52:36];
       m_axis_tdata <= port_entry[35:0];
@@ -139,5 +145,8 @@ module llr_output #(
     else
       credit_return <= 2'(m_axis_tvalid && m_axis_tready) + 2'(drop);
   end
+
+  // A handshake at the port returns a credit, so m_axis_tvalid is a term.
+  assign activity = in_valid || waiting || m_axis_tvalid || (credit_return != 2'd0);
 
 endmodule

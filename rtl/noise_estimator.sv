@@ -20,7 +20,8 @@ module noise_estimator (
   output logic               out_valid,
   output logic        [4:0]  out_block,
   output logic        [1:0]  out_slot,
-  output logic        [15:0] out_recip
+  output logic        [15:0] out_recip,
+  output logic               activity
 );
 
   localparam int LATENCY = 12;
@@ -211,5 +212,7 @@ module noise_estimator (
 
   // reciprocal
   assign out_recip = clipped ? 16'hffff : quotient;
+
+  assign activity = in_valid || beat_valid || square_valid || block_done || dividing || out_valid;
 
 endmodule

@@ -22,7 +22,8 @@ module pair_combiner #(
   output logic [15:0]          symbol_i,
   output logic [15:0]          symbol_q,
   output logic [16:0]          gain,
-  output logic [TAG_WIDTH-1:0] element_tag
+  output logic [TAG_WIDTH-1:0] element_tag,
+  output logic                 activity
 );
 
   localparam int LATENCY = 3;
@@ -218,5 +219,7 @@ module pair_combiner #(
   end
 
   assign element_valid = pair_stage[LATENCY-1] | pair_stage[LATENCY];
+
+  assign activity = pair_valid || (pair_stage != '0);
 
 endmodule

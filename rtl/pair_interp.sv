@@ -24,7 +24,8 @@ module pair_interp #(
   // f of slots A and B, three cycles after the pops
   output logic               out_valid,
   output logic [7:0][13:0]   out_early,
-  output logic [7:0][13:0]   out_late
+  output logic [7:0][13:0]   out_late,
+  output logic               activity
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -182,5 +183,7 @@ module pair_interp #(
   end
 
   assign out_valid = phase[3];
+
+  assign activity = (return_valid != 2'd0) || control_valid || (phase != 4'd0);
 
 endmodule

@@ -32,7 +32,10 @@ module pilot_extract (
   output logic               pilot_first,
   output logic               pilot_last,
   output logic        [4:0]  pilot_block,
-  output logic [3:0][13:0]   pilot_estimate
+  output logic [3:0][13:0]   pilot_estimate,
+
+  // loads pending, for the front end's clock gate
+  output logic               activity
 );
 
   // cycles from start to the first pilot bits of the generator
@@ -77,6 +80,7 @@ module pilot_extract (
   logic signed [13:0] x_i [2];
   logic signed [13:0] x_q [2];
   logic               output_clk;
+  logic               crs_activity;
 
   // Sequence generator, started ahead of the delayed beats. It loads each
   // start's sequence exactly as that start's beat reaches the walk stage, so
@@ -92,7 +96,8 @@ module pilot_extract (
     .next        (walk_valid & (walk_phase == 3'd5)),
     .ready       (crs_ready),
     .c_even      (c_even),
-    .c_odd       (c_odd)
+    .c_odd       (c_odd),
+    .activity    (crs_activity)
   );
 
   // Settings of the symbol being started. A reference symbol cut after one or
@@ -227,5 +232,7 @@ module pilot_extract (
 
   // the generator has loaded a sequence before any pilot is walked
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) is_pilot |-> crs_ready);
+
+  assign activity = beat_valid || (delay_valid != '0) || pilot_valid || crs_activity;
 
 endmodule

@@ -70,7 +70,10 @@ module release_sequencer #(
   output logic [TAG_WIDTH-1:0] second_tag,
 
   // output credit returns
-  input  logic        [1:0]  credit_return
+  input  logic        [1:0]  credit_return,
+
+  // loads pending, for the back end's clock gate
+  output logic               activity
 );
 
   localparam logic [1:0] CLOSE_4 = 2'd0;
@@ -171,6 +174,7 @@ module release_sequencer #(
   logic [1:0]  grid_b;
   logic        recip_set;
   logic [2:0]  count;
+  logic        start_clk;
   logic [49:0] next_modulation;
   logic [24:0] next_allocation;
   logic        next_clk;
@@ -365,7 +369,14 @@ module release_sequencer #(
   assign start = (state == IDLE) && (queue_count != 3'd0) && slot_ready[head_grid_b] && slot_ready[head_grid_a]
               && recip_ready[queue_set[queue_head]];
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge reset_n) begin
     if (!reset_n) begin
       kind <= '0;
       first_symbol <= '0;
@@ -374,7 +385,7 @@ module release_sequencer #(
       grid_b <= '0;
       recip_set <= 1'b0;
       count <= '0;
-    end else if (start) begin
+    end else begin
       kind <= queue_type[queue_head];
       first_symbol <= queue_symbol[queue_head];
       first_slot <= queue_slot[queue_head];
@@ -391,7 +402,7 @@ module release_sequencer #(
   // holds until it runs, so one set is enough.
   clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (release_valid && release_type == CLOSE_4),
+    .enable      ((release_valid && release_type == CLOSE_4) || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -419,7 +430,7 @@ module release_sequencer #(
 
   clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (start && queue_type[queue_head] == CLOSE_4),
+    .enable      ((start && queue_type[queue_head] == CLOSE_4) || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -658,34 +669,48 @@ module release_sequencer #(
 
     for (genvar x = 0; x < 2; x++) begin : g_count
       logic [1:0] popped;
+      logic       fetch_clk;
+
       assign popped = issue_first ? pop[2*p+x] : 2'd0;
 
       always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-          fetch_remaining[p][x] <= '0;
-          fetch_address[p][x] <= '0;
-          fetch_index[p][x] <= '0;
           fetch_held[p][x] <= '0;
           fetch_last[p][x] <= 1'b0;
         end else begin
           fetch_held[p][x] <= fetch_held[p][x] + COUNT_BITS'(fetch_take[p][x]) - COUNT_BITS'(popped);
           fetch_last[p][x] <= fetch_take[p][x];
-          if (start) begin
-            if (x == 0)
-              fetch_remaining[p][x] <= 8'(50 * 32'(symbol_count(queue_type[queue_head]) - {2'b0, queue_type[queue_head] != CLOSE_0}));
-            else
-              fetch_remaining[p][x] <= 8'(50 * symbol_count(queue_type[queue_head]));
-            fetch_address[p][x] <= (x == 0) ? 9'(50 * head_grid_a) : 9'(50 * head_grid_b);
+        end
+      end
+
+      // the words still to fetch and where, loaded at a start or a take
+      clock_gate u_fetch_gate (
+        .clk         (clk),
+        .enable      (start || fetch_take[p][x] || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (fetch_clk)
+      );
+
+      always_ff @(posedge fetch_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          fetch_remaining[p][x] <= '0;
+          fetch_address[p][x] <= '0;
+          fetch_index[p][x] <= '0;
+        end else if (start) begin
+          if (x == 0)
+            fetch_remaining[p][x] <= 8'(50 * 32'(symbol_count(queue_type[queue_head]) - {2'b0, queue_type[queue_head] != CLOSE_0}));
+          else
+            fetch_remaining[p][x] <= 8'(50 * symbol_count(queue_type[queue_head]));
+          fetch_address[p][x] <= (x == 0) ? 9'(50 * head_grid_a) : 9'(50 * head_grid_b);
+          fetch_index[p][x] <= '0;
+        end else begin
+          fetch_remaining[p][x] <= fetch_remaining[p][x] - 8'd1;
+          if (fetch_index[p][x] == 6'd49) begin
             fetch_index[p][x] <= '0;
-          end else if (fetch_take[p][x]) begin
-            fetch_remaining[p][x] <= fetch_remaining[p][x] - 8'd1;
-            if (fetch_index[p][x] == 6'd49) begin
-              fetch_index[p][x] <= '0;
-              fetch_address[p][x] <= base[x];
-            end else begin
-              fetch_index[p][x] <= fetch_index[p][x] + 6'd1;
-              fetch_address[p][x] <= fetch_address[p][x] + 9'd1;
-            end
+            fetch_address[p][x] <= base[x];
+          end else begin
+            fetch_index[p][x] <= fetch_index[p][x] + 6'd1;
+            fetch_address[p][x] <= fetch_address[p][x] + 9'd1;
           end
         end
       end
@@ -788,5 +813,20 @@ module release_sequencer #(
   assign time_weight = weight_pipe[2];
   assign first_tag = tag_pipe[6];
   assign second_tag = tag_pipe[5];
+
+  // loads pending: decisions and slot status from the other regions, a
+  // release pending or running, and the fetch, read, tag and credit traffic
+  assign activity = release_valid
+                 || reference_start
+                 || recip_done
+                 || (grid_written != 2'd0)
+                 || (queue_count != 3'd0)
+                 || (state != IDLE)
+                 || (fetch_last != '0)
+                 || (credit_return != 2'd0)
+                 || read_issued
+                 || buffer_read_valid
+                 || control_valid
+                 || (tag_valid != '0);
 
 endmodule

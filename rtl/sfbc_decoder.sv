@@ -65,6 +65,29 @@ module sfbc_decoder (
   logic              core_reset_n;
   logic              axil_reset_n;
 
+  // region clocks
+  logic              core_reset;
+  logic              front_enable;
+  logic              memory_enable;
+  logic              back_enable;
+  logic              bist_enable;
+  logic              front_clk;
+  logic              memory_clk;
+  logic              back_clk;
+  logic              bist_clk;
+  logic              input_activity;
+  logic              pilot_activity;
+  logic              smoother_activity;
+  logic              noise_activity;
+  logic              grid_activity;
+  logic              buffer_activity;
+  logic              sequencer_activity;
+  logic              interp_activity;
+  logic              time_activity;
+  logic              combiner_activity;
+  logic              demapper_activity;
+  logic              output_activity;
+
   // registers
   logic [8:0]        committed_cell_id;
   logic [5:0]        committed_coeff;
@@ -189,6 +212,7 @@ module sfbc_decoder (
 
   // BIST
   logic              bist_active;
+  logic              bist_active_last;
   logic [6:0]        bist_macro_select;
   logic              bist_write;
   logic              bist_read;
@@ -215,10 +239,66 @@ module sfbc_decoder (
     .reset_n_out (axil_reset_n)
   );
 
+  // Region gates near the root. Each enable is the OR of the loads pending in
+  // its region, formed from registers of this cycle, so a region gets the
+  // edge right after the one that gave it work.
+  assign core_reset = !core_reset_n;
+
+  assign front_enable = core_reset
+                     || input_activity
+                     || pilot_activity
+                     || smoother_activity
+                     || noise_activity;
+
+  assign memory_enable = core_reset
+                      || grid_activity
+                      || buffer_activity;
+
+  assign back_enable = core_reset
+                    || sequencer_activity
+                    || interp_activity
+                    || time_activity
+                    || combiner_activity
+                    || demapper_activity
+                    || output_activity;
+
+  assign bist_enable = core_reset
+                    || bist_active
+                    || bist_active_last;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_enable),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (memory_enable),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (back_enable),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // registers
   axil_regs u_axil_regs (
     .clk            (axil_clk),
     .reset_n        (axil_reset_n),
+    .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -247,7 +327,8 @@ module sfbc_decoder (
 
   // input
   axis_input u_input (
-    .clk                  (clk),
+    .clk                  (front_clk),
+    .port_clk             (clk),
     .reset_n              (core_reset_n),
     .scan_en              (scan_en),
     .s_axis_tdata         (s_axis_tdata),
@@ -292,12 +373,13 @@ module sfbc_decoder (
     .release_grid_slot    (release_grid_slot),
     .release_recip_set    (release_recip_set),
     .release_modulation   (release_modulation),
-    .release_allocation   (release_allocation)
+    .release_allocation   (release_allocation),
+    .activity             (input_activity)
   );
 
   // pilot estimates
   pilot_extract u_pilots (
-    .clk              (clk),
+    .clk              (front_clk),
     .reset_n          (core_reset_n),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
@@ -321,12 +403,13 @@ module sfbc_decoder (
     .pilot_first      (pilot_first),
     .pilot_last       (pilot_last),
     .pilot_block      (pilot_block),
-    .pilot_estimate   (pilot_estimate)
+    .pilot_estimate   (pilot_estimate),
+    .activity         (pilot_activity)
   );
 
   // smoother and noise
   freq_smoother u_smoother (
-    .clk                 (clk),
+    .clk                 (front_clk),
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .pilot_valid         (pilot_valid),
@@ -361,11 +444,12 @@ module sfbc_decoder (
     .recip_done_set      (recip_done_set),
     .recip_read_set      (recip_read_set),
     .recip_read_block    (recip_read_block),
-    .recip_read_value    (recip_read_value)
+    .recip_read_value    (recip_read_value),
+    .activity            (smoother_activity)
   );
 
   noise_estimator u_noise (
-    .clk       (clk),
+    .clk       (front_clk),
     .reset_n   (core_reset_n),
     .scan_en   (scan_en),
     .in_valid  (noise_in_valid),
@@ -380,12 +464,14 @@ module sfbc_decoder (
     .out_valid (noise_valid),
     .out_block (noise_block),
     .out_slot  (noise_slot),
-    .out_recip (noise_recip)
+    .out_recip (noise_recip),
+    .activity  (noise_activity)
   );
 
   // channel grid
   channel_grid u_grid (
-    .clk                 (clk),
+    .clk                 (memory_clk),
+    .macro_clk           (clk),
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .write_valid         (grid_write_valid),
@@ -416,12 +502,14 @@ module sfbc_decoder (
     .bist_address        (bist_address),
     .bist_write_data     (bist_write_data[31:0]),
     .bist_mask           (bist_mask[31:0]),
-    .bist_read_data      (grid_bist_data)
+    .bist_read_data      (grid_bist_data),
+    .activity            (grid_activity)
   );
 
   // symbol buffer
   symbol_buffer u_buffer (
-    .clk             (clk),
+    .clk             (memory_clk),
+    .macro_clk       (clk),
     .reset_n         (core_reset_n),
     .scan_en         (scan_en),
     .write_valid     (buffer_write_valid),
@@ -443,7 +531,8 @@ module sfbc_decoder (
     .bist_address    (bist_address),
     .bist_write_data (bist_write_data),
     .bist_mask       (bist_mask),
-    .bist_read_data  (buffer_bist_data)
+    .bist_read_data  (buffer_bist_data),
+    .activity        (buffer_activity)
   );
 
   // releases
@@ -452,7 +541,7 @@ module sfbc_decoder (
     .CREDITS   (OUTPUT_PLACES),
     .TAG_WIDTH (TAG_WIDTH)
   ) u_sequencer (
-    .clk                  (clk),
+    .clk                  (back_clk),
     .reset_n              (core_reset_n),
     .scan_en              (scan_en),
     .release_valid        (release_valid),
@@ -493,14 +582,15 @@ module sfbc_decoder (
     .time_weight          (time_weight),
     .first_tag            (first_tag),
     .second_tag           (second_tag),
-    .credit_return        (credit_return)
+    .credit_return        (credit_return),
+    .activity             (sequencer_activity)
   );
 
   // interpolation
   pair_interp #(
     .DEPTH (WINDOW_DEPTH)
   ) u_pair_interp (
-    .clk            (clk),
+    .clk            (back_clk),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
     .return_valid   (grid_return_valid),
@@ -511,25 +601,27 @@ module sfbc_decoder (
     .control_weight (control_weight),
     .out_valid      (frequency_valid),
     .out_early      (frequency_early),
-    .out_late       (frequency_late)
+    .out_late       (frequency_late),
+    .activity       (interp_activity)
   );
 
   time_interp u_time_interp (
-    .clk       (clk),
+    .clk       (back_clk),
     .scan_en   (scan_en),
     .in_valid  (frequency_valid),
     .weight    (time_weight),
     .early     (frequency_early),
     .late      (frequency_late),
     .out_valid (channel_valid),
-    .channel   (channel)
+    .channel   (channel),
+    .activity  (time_activity)
   );
 
   // combiner and demapper
   pair_combiner #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_combiner (
-    .clk           (clk),
+    .clk           (back_clk),
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
     .pair_valid    (pair_valid),
@@ -542,13 +634,14 @@ module sfbc_decoder (
     .symbol_i      (symbol_i),
     .symbol_q      (symbol_q),
     .gain          (gain),
-    .element_tag   (element_tag)
+    .element_tag   (element_tag),
+    .activity      (combiner_activity)
   );
 
   llr_demapper #(
     .TAG_WIDTH (19)
   ) u_demapper (
-    .clk        (clk),
+    .clk        (back_clk),
     .reset_n    (core_reset_n),
     .scan_en    (scan_en),
     .in_valid   (element_valid),
@@ -560,14 +653,16 @@ module sfbc_decoder (
     .in_tag     (element_tag[18:0]),
     .out_valid  (llr_valid),
     .llr        (llr),
-    .out_tag    (llr_tag)
+    .out_tag    (llr_tag),
+    .activity   (demapper_activity)
   );
 
   // output
   llr_output #(
     .ENTRIES (OUTPUT_PLACES - 1)
   ) u_output (
-    .clk           (clk),
+    .clk           (back_clk),
+    .port_clk      (clk),
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
     .in_valid      (llr_valid),
@@ -578,12 +673,14 @@ module sfbc_decoder (
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .activity      (output_activity)
   );
 
   // BIST
   bist_access u_bist (
-    .clk              (clk),
+    .clk              (bist_clk),
+    .select_clk       (clk),
     .core_reset_n     (core_reset_n),
     .bist_en          (bist_en),
     .bist_sel         (bist_sel),
@@ -594,6 +691,7 @@ module sfbc_decoder (
     .bist_ren         (bist_ren),
     .bist_dout        (bist_dout),
     .active           (bist_active),
+    .active_last      (bist_active_last),
     .macro_select     (bist_macro_select),
     .write            (bist_write),
     .read             (bist_read),

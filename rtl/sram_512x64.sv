@@ -1,12 +1,14 @@
 // Symbol buffer macro with the BIST port muxed onto its functional inputs
 module sram_512x64 (
   input  logic        clk,
+  input  logic        macro_clk,
   input  logic        scan_en,
   input  logic        select,
   input  logic        write,
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data,
+  output logic        activity,
   input  logic        bist_active,
   input  logic        bist_select,
   input  logic        bist_write,
@@ -26,7 +28,8 @@ module sram_512x64 (
   logic        read_issued;
   logic        capture_clk;
 
-  // input select
+  // Input select. Outside BIST every strobe is low while the macro has no
+  // access, so the macro on the ungated clock draws no clock power in a wait.
   always_comb begin
     if (bist_active) begin
       macro_enable = bist_select & (bist_write | bist_read);
@@ -38,17 +41,18 @@ module sram_512x64 (
     end else begin
       macro_enable = select;
       macro_write = write;
-      macro_read = ~write;
+      macro_read = select & ~write;
       macro_address = address;
       macro_write_data = write_data;
       macro_mask = '1;
     end
   end
 
-  // The macro's own BIST port is left idle, and A_DLY is tied high as the
-  // kit's datasheet recommends.
+  // The macro runs on the ungated clock, so that it is clocked ahead of its
+  // capture registers. Its own BIST port is left idle, and A_DLY is tied high
+  // as the kit's datasheet recommends.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (macro_enable),
     .A_WEN       (macro_write),
     .A_REN       (macro_read),
@@ -71,6 +75,8 @@ module sram_512x64 (
   always_ff @(posedge clk) begin
     read_issued <= macro_enable & macro_read;
   end
+
+  assign activity = (macro_enable & macro_read) | read_issued;
 
   clock_gate u_capture_gate (
     .clk         (clk),

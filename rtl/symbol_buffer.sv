@@ -4,6 +4,7 @@
 // then the bank multiplexer and the pairing of k0 with k1 follow.
 module symbol_buffer (
   input  logic               clk,
+  input  logic               macro_clk,
   input  logic               reset_n,
   input  logic               scan_en,
 
@@ -33,7 +34,10 @@ module symbol_buffer (
   input  logic        [8:0]  bist_address,
   input  logic        [63:0] bist_write_data,
   input  logic        [63:0] bist_mask,
-  output logic [2:0][63:0]   bist_read_data
+  output logic [2:0][63:0]   bist_read_data,
+
+  // loads pending, for the memory side's clock gate
+  output logic               activity
 );
 
   logic               skid_valid;
@@ -48,7 +52,9 @@ module symbol_buffer (
   logic [2:0]         bank_read;
   logic [2:0]         bank_skid;
   logic [2:0]         bank_direct;
+  logic [2:0]         bank_access;
   logic [2:0][63:0]   bank_read_data;
+  logic [2:0]         bank_activity;
 
   logic [2:0]         read_valid_delay;
   logic [1:0]         read_bank_delay [3];
@@ -112,6 +118,8 @@ module symbol_buffer (
       end
     end
 
+    assign bank_access[b] = macro_select || macro_write;
+
     clock_gate u_access_gate (
       .clk         (clk),
       .enable      (bank_read[b] || bank_skid[b] || bank_direct[b]),
@@ -141,12 +149,14 @@ module symbol_buffer (
 
     sram_512x64 u_bank (
       .clk             (clk),
+      .macro_clk       (macro_clk),
       .scan_en         (scan_en),
       .select          (macro_select),
       .write           (macro_write),
       .address         (macro_address),
       .write_data      ({16'b0, macro_data}),
       .read_data       (bank_read_data[b]),
+      .activity        (bank_activity[b]),
       .bist_active     (bist_active),
       .bist_select     (bist_select[b]),
       .bist_write      (bist_write),
@@ -214,5 +224,15 @@ module symbol_buffer (
 
   assign pair_valid = select_valid && select_second;
   assign pair_second = select_data;
+
+  // The bank numbers, read_second and select_second follow the valid line,
+  // so they need no term of their own.
+  assign activity = write_valid
+                 || read_valid
+                 || skid_valid
+                 || (bank_access != 3'd0)
+                 || (bank_activity != 3'd0)
+                 || (read_valid_delay != 3'd0)
+                 || select_valid;
 
 endmodule

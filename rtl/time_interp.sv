@@ -12,7 +12,8 @@ module time_interp (
   input  logic [7:0][13:0]  early,
   input  logic [7:0][13:0]  late,
   output logic              out_valid,
-  output logic [7:0][13:0]  channel
+  output logic [7:0][13:0]  channel,
+  output logic              activity
 );
 
   localparam int LATENCY = 2;
@@ -27,7 +28,8 @@ module time_interp (
   logic [LATENCY-1:0]       valid_pipe;
 
   // The valid line has no reset port. It follows in_valid, which is low
-  // through every core reset, so it is clear when the reset ends.
+  // through every core reset, and the back end's clock gate is open while
+  // the reset lasts, so the line is clear when the reset ends.
   always_ff @(posedge clk) begin
     valid_pipe <= LATENCY'({valid_pipe, in_valid});
   end
@@ -70,5 +72,7 @@ module time_interp (
   end
 
   assign out_valid = valid_pipe[LATENCY-1];
+
+  assign activity = in_valid || (valid_pipe != '0);
 
 endmodule
