@@ -629,7 +629,7 @@ IDLE_OUT = $(LAYOUT_DIR)/idle
 IDLE_GATES ?= u_front_gate u_memory_gate u_back_gate u_bist_gate
 IDLE_BASELINE_MW ?= 6.539
 IDLE_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
-IDLE_CYCLES ?= +drain=200 +window=2048
+IDLE_CYCLES ?= +drain=64 +window=2048
 # idle_run OUT NETLIST: simulation, power and the report, into folder OUT
 define idle_run
 	@mkdir -p $(1)

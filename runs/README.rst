@@ -171,8 +171,10 @@ area as run 13), simulated its final netlist through reset, the settings of
 the workload case's first two subframes, its first subframe and the next
 symbol 0 (4,500 beats in, all 3,600 elements out bit-exact), and then 200
 cycles of drain and a window of 2,048 ``clk`` cycles with ``s_axis_tvalid``
-low, ``m_axis_tready`` high and no register access. Power over the window at
-the typical corner with the routed parasitics, by group::
+low, ``m_axis_tready`` high and no register access. The same netlist and
+layout run again with the later drain of 64 cycles gave the same figures to
+the last digit. Power over the window at the typical corner with the routed
+parasitics, by group::
 
     Group                                        Cells  Internal Switching   Leakage     Total
                                                           mW        mW        mW        mW

@@ -235,7 +235,7 @@ module sfbc_decoder_idle_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("drain=%d", drain_cycles)) drain_cycles = 200;
+    if (!$value$plusargs("drain=%d", drain_cycles)) drain_cycles = 64;
     if (!$value$plusargs("window=%d", window_cycles)) window_cycles = 2048;
     if (!$value$plusargs("vcd=%s", vcd_file)) vcd_file = "idle.vcd";
     $readmemh("tests/cases/workload/beats.hex", stimulus);
