@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic synced_n
 );
 
   logic first_stage;
@@ -17,5 +18,10 @@ module reset_sync (
   end
 
   assign reset_n_out = test_mode ? reset_n_in : second_stage;
+
+  // The synchronized reset without the test bypass, for the clock gates near the
+  // root: their enables have little time, and the port's path through the
+  // bypass would be timed in the functional mode too.
+  assign synced_n = second_stage;
 
 endmodule

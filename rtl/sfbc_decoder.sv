@@ -63,6 +63,7 @@ module sfbc_decoder (
   localparam int TAG_WIDTH = 37;
 
   logic              core_reset_n;
+  logic              core_synced_n;
   logic              axil_reset_n;
 
   // region clocks
@@ -229,20 +230,22 @@ module sfbc_decoder (
     .clk         (clk),
     .reset_n_in  (rst_n),
     .test_mode   (test_mode),
-    .reset_n_out (core_reset_n)
+    .reset_n_out (core_reset_n),
+    .synced_n    (core_synced_n)
   );
 
   reset_sync u_axil_reset (
     .clk         (axil_clk),
     .reset_n_in  (axil_rst_n),
     .test_mode   (test_mode),
-    .reset_n_out (axil_reset_n)
+    .reset_n_out (axil_reset_n),
+    .synced_n    ()
   );
 
   // Region gates near the root. Each enable is the OR of the loads pending in
   // its region, formed from registers of this cycle, so a region gets the
   // edge right after the one that gave it work.
-  assign core_reset = !core_reset_n;
+  assign core_reset = !core_synced_n;
 
   assign front_enable = core_reset
                      || input_activity
