@@ -83,6 +83,14 @@ sweep_set       1,500  924      1        Symbols 0 to 4 of one subframe with cel
                                          allocated
 sweep_reset     1,500  1,100    1        The beats of sweep_set decoded with the registers'
                                          reset values
+resume_after_   2,700  1,100    2        Symbols 10 to 13 of a subframe, then symbols 0 to 4
+reset                                    of the next, sent after a core reset in the wait
+                                         after symbol 9: only the release of symbols 1 to 4
+                                         comes out
+register_reset  5,700  4,700    2        A subframe with its own settings, then symbols 0 to
+                                         4 of the next with the registers' reset values; the
+                                         beats from the second symbol 0 on also stand alone
+                                         as the stream after both resets (1,100 elements)
 =============== ====== ======== ======== =====================================================
 
 The signal and noise levels of the ordinary cases are chosen so that LLRs

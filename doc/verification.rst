@@ -302,6 +302,56 @@ The testbench has at most twelve runs, so these parts follow the first part
 of their run in the same simulation, with the testbench's state cleared and
 the ports idle in between.
 
+Air interface's pace
+~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench keeps the stream running, so it never lets the clock
+gates of release 1.2 close. A further testbench of the same top,
+``tests/pace/sfbc_decoder_pace_tb.sv``, sends the stream as the FFT does in a
+modem and is run by the sign-off as ``[[extra_bench]]``, in the coverage and
+mutant checks (not at a release). It was written from the specification
+without the RTL. Every element is compared with the model.
+
+================== ===============================================================================
+Run                What it does
+================== ===============================================================================
+``pace``           The workload case, every symbol of 300 beats followed by 2,000 to 2,400
+                   idle cycles with ``m_axis_tready`` high. Settings are committed in the waits.
+                   Every beat must be taken at the first edge it is offered, and each release
+                   must send one element per cycle.
+``stops``          The ``commit_edge`` case with one stop of 2,000 to 2,600 cycles inside every
+                   symbol (after subcarrier 0 of symbol 0, before subcarrier 298 or 299 of
+                   reference symbols, at random elsewhere) and one before every symbol 0, with
+                   a ``STATUS`` read in each (two seeds)
+``core_reset``     ``rst_n`` alone at its minimum length, once after a wait of at least 2,000
+                   cycles (after symbol 9, case ``resume_after_reset``) and once from a busy
+                   state with random registers, output stalls and BIST noise (two seeds)
+``register_reset`` ``axil_rst_n`` alone after a random commit, so the next subframe decodes
+                   with the reset values (case ``register_reset``; two seeds)
+``both_resets``    Both resets together after a wait and from a busy state (two seeds)
+``bist_exit``      Every word of all seven macros written and read through the BIST port,
+                   ``bist_en`` dropped, ``rst_n`` released with symbol 0 in the first cycle,
+                   then one subframe and the next symbol 0 bit-exact; a second session ended
+                   by ``rst_n`` with ``bist_en`` high, then ``sweep_set`` with BIST requests
+                   that must be ignored
+================== ===============================================================================
+
+In every reset run a stream beat and a register access (a holding-register
+write and a ``STATUS`` read) are presented in the first cycle after the reset
+ends. They must be taken at edge 3 in a domain that was reset and at the next
+edge otherwise, and every register is read afterwards. Seeds 1 and 2 swap
+whether the reset starts on an ``axil_clk`` edge or between two. The ten runs
+take 445,252 ``clk`` cycles and 6 to 7 s of Verilator time together.
+
+On a copy of the RTL in which every clock gate misses its first edge after
+1,900 closed edges (``tests/pace/late_wake.sh``), all runs of this testbench
+failed. On the same change made to release 1.1's RTL, the locked testbench
+passed all twelve runs and the six runs that this testbench had then all
+failed, so it sees an enable that opens late after a wait where the locked
+one cannot. The first
+``SYNCED`` read after both resets is compared without that bit, because the
+specification gives no latency for it.
+
 Figures
 -------
 
@@ -488,11 +538,17 @@ also fails when no element with ``tlast`` comes out or the stream is not
 through in 12,000 cycles, and it passes only when the simulator exits 0 and
 the last line is ``XCHECK PASS``.
 
-On the current RTL the check fails. ``m_axis_tlast`` is unknown from the
-first checked edge until the first element is loaded (1,544 edges), because
-its port register has no reset. Every other output is known throughout. The miss stays
-listed until that register has a reset. A copy of the design with that reset
-added passed.
+The check also watches the seven SRAM macros with ``bist_en`` low. At every
+checked edge each wrapper's BIST select and the macro's own BIST pins must
+be known and 0, and A_MEN, A_WEN and A_REN must be known. From the reset to
+the first beat, and from 200 edges after the last element, A_MEN, A_WEN and
+A_REN must also be 0 (335 edges), so that a waiting macro draws no clock
+power. On release 1.1's RTL this part failed as it should: every macro held
+A_REN high while idle. A copy of the RTL whose BIST select goes through a
+register without reset that loads only while ``bist_en`` is high
+(``tests/cases/xcheck/held_select.py``, finding R12-3) failed with the select
+unknown at all seven macros from edge 3. On the RTL of release 1.2 the
+whole check passes.
 
 A copy of the design in which the register file's held write address
 (``address_held``) has no reset failed as it must. ``s_axil_awready`` was

@@ -1,11 +1,15 @@
 `timescale 1ns/1ps
 
-// Four-state check: no control output unknown once the resets have acted
+// Four-state check: no control output unknown, and no SRAM control unknown or stray, once the resets have acted
 module sfbc_decoder_xcheck_tb;
 
   localparam real PeriodNs = 8.695;
   localparam int Beats = 4500;
   localparam int CycleLimit = 12000;
+  localparam int Macros = 7;
+  localparam int Outputs = 10;
+  localparam int Checks = Outputs + 4 * Macros;
+  localparam int DrainEdges = 200;
 
   logic        clk;
   logic        axil_clk;
@@ -97,6 +101,43 @@ module sfbc_decoder_xcheck_tb;
     .bist_dout      (bist_dout)
   );
 
+  // SRAM wrappers: the channel grids, then the buffer banks 0 to 2
+`define SFBC_GRID(p, j) dut.u_grid.g_port[p].g_link[j].u_link
+`define SFBC_BANK(b) dut.u_buffer.g_bank[b].u_bank
+`define SFBC_BIST_PINS(w) {w.u_macro.A_BIST_EN, w.u_macro.A_BIST_MEN, w.u_macro.A_BIST_WEN, w.u_macro.A_BIST_REN}
+`define SFBC_STROBES(w) {w.u_macro.A_MEN, w.u_macro.A_WEN, w.u_macro.A_REN}
+
+  logic       wrapper_select [Macros];
+  logic [3:0] macro_bist [Macros];
+  logic [2:0] macro_strobes [Macros];
+
+  assign wrapper_select[0] = `SFBC_GRID(0, 0).bist_active;
+  assign wrapper_select[1] = `SFBC_GRID(0, 1).bist_active;
+  assign wrapper_select[2] = `SFBC_GRID(1, 0).bist_active;
+  assign wrapper_select[3] = `SFBC_GRID(1, 1).bist_active;
+  assign wrapper_select[4] = `SFBC_BANK(0).bist_active;
+  assign wrapper_select[5] = `SFBC_BANK(1).bist_active;
+  assign wrapper_select[6] = `SFBC_BANK(2).bist_active;
+  assign macro_bist[0] = `SFBC_BIST_PINS(`SFBC_GRID(0, 0));
+  assign macro_bist[1] = `SFBC_BIST_PINS(`SFBC_GRID(0, 1));
+  assign macro_bist[2] = `SFBC_BIST_PINS(`SFBC_GRID(1, 0));
+  assign macro_bist[3] = `SFBC_BIST_PINS(`SFBC_GRID(1, 1));
+  assign macro_bist[4] = `SFBC_BIST_PINS(`SFBC_BANK(0));
+  assign macro_bist[5] = `SFBC_BIST_PINS(`SFBC_BANK(1));
+  assign macro_bist[6] = `SFBC_BIST_PINS(`SFBC_BANK(2));
+  assign macro_strobes[0] = `SFBC_STROBES(`SFBC_GRID(0, 0));
+  assign macro_strobes[1] = `SFBC_STROBES(`SFBC_GRID(0, 1));
+  assign macro_strobes[2] = `SFBC_STROBES(`SFBC_GRID(1, 0));
+  assign macro_strobes[3] = `SFBC_STROBES(`SFBC_GRID(1, 1));
+  assign macro_strobes[4] = `SFBC_STROBES(`SFBC_BANK(0));
+  assign macro_strobes[5] = `SFBC_STROBES(`SFBC_BANK(1));
+  assign macro_strobes[6] = `SFBC_STROBES(`SFBC_BANK(2));
+
+`undef SFBC_GRID
+`undef SFBC_BANK
+`undef SFBC_BIST_PINS
+`undef SFBC_STROBES
+
   // clocks, axil_clk rising with every second rising edge of clk
   longint cycle;
 
@@ -119,12 +160,14 @@ module sfbc_decoder_xcheck_tb;
   int     core_edges;
   int     axil_edges;
   int     errors;
-  string  names [10];
-  int     unknown_count [10];
-  longint unknown_first [10];
+  string  names [Checks];
+  int     fault_count [Checks];
+  longint fault_first [Checks];
   int     accepted;
   int     elements;
   int     lasts;
+  longint last_element_edge;
+  longint strobe_idle_edges;
   logic [83:0] beats [Beats];
 
   task automatic fail(string message);
@@ -132,18 +175,23 @@ module sfbc_decoder_xcheck_tb;
     $error("XCHECK FAIL: %s", message);
   endtask
 
-  task automatic judge(input int index, input bit unknown);
-    if (unknown) begin
-      if (unknown_count[index] == 0) unknown_first[index] = cycle;
-      unknown_count[index]++;
+  function automatic bit strobes_idle();
+    return accepted == 0 || (accepted == Beats && cycle - last_element_edge > DrainEdges);
+  endfunction
+
+  task automatic judge(input int index, input bit fault);
+    if (fault) begin
+      if (fault_count[index] == 0) fault_first[index] = cycle;
+      fault_count[index]++;
     end
   endtask
 
   task automatic finish_run();
     foreach (names[i])
-      if (unknown_count[i] > 0) fail($sformatf("%s unknown at %0d edges, first at edge %0d", names[i], unknown_count[i],
-                                               unknown_first[i]));
+      if (fault_count[i] > 0) fail($sformatf("%s at %0d edges, first at edge %0d", names[i], fault_count[i],
+                                             fault_first[i]));
     $display("xcheck: %0d edges, %0d beats accepted, %0d elements with %0d tlast", cycle, accepted, elements, lasts);
+    $display("xcheck: SRAM strobes judged idle at %0d edges", strobe_idle_edges);
     if (errors == 0) $display("XCHECK PASS");
     else $display("XCHECK FAIL: %0d errors", errors);
     $finish;
@@ -168,9 +216,23 @@ module sfbc_decoder_xcheck_tb;
       judge(9, $isunknown(s_axil_rvalid));
     end
 
+    // With bist_en low every BIST select and BIST pin is 0, and the
+    // functional strobes are known, and 0 while there is no work: from the
+    // reset to the first beat, and once the stream has drained.
+    if (core_edges > 2) begin
+      if (strobes_idle()) strobe_idle_edges++;
+      for (int m = 0; m < Macros; m++) begin
+        judge(Outputs + 4 * m, wrapper_select[m] !== 1'b0);
+        judge(Outputs + 4 * m + 1, macro_bist[m] !== 4'b0);
+        judge(Outputs + 4 * m + 2, $isunknown(macro_strobes[m]));
+        judge(Outputs + 4 * m + 3, strobes_idle() && macro_strobes[m] !== 3'b0);
+      end
+    end
+
     if (s_axis_tvalid && s_axis_tready === 1'b1) accepted++;
     if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
       elements++;
+      last_element_edge = cycle;
       if (m_axis_tlast === 1'b1) lasts++;
     end
     if (cycle > CycleLimit) begin
@@ -224,17 +286,35 @@ module sfbc_decoder_xcheck_tb;
 
   initial begin
     errors = 0;
-    names = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "bist_dout", "scan_out",
-              "s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid"};
+    names[0] = "s_axis_tready unknown";
+    names[1] = "m_axis_tvalid unknown";
+    names[2] = "m_axis_tlast unknown";
+    names[3] = "bist_dout unknown";
+    names[4] = "scan_out unknown";
+    names[5] = "s_axil_awready unknown";
+    names[6] = "s_axil_wready unknown";
+    names[7] = "s_axil_bvalid unknown";
+    names[8] = "s_axil_arready unknown";
+    names[9] = "s_axil_rvalid unknown";
+    for (int m = 0; m < Macros; m++) begin
+      string macro;
+      macro = m < 4 ? $sformatf("grid g_port[%0d].g_link[%0d]", m / 2, m % 2) : $sformatf("buffer bank %0d", m - 4);
+      names[Outputs + 4 * m] = {macro, " BIST select unknown or high"};
+      names[Outputs + 4 * m + 1] = {macro, " A_BIST_EN, A_BIST_MEN, A_BIST_WEN or A_BIST_REN unknown or high"};
+      names[Outputs + 4 * m + 2] = {macro, " A_MEN, A_WEN or A_REN unknown"};
+      names[Outputs + 4 * m + 3] = {macro, " A_MEN, A_WEN or A_REN high with no work"};
+    end
     foreach (names[i]) begin
-      unknown_count[i] = 0;
-      unknown_first[i] = -1;
+      fault_count[i] = 0;
+      fault_first[i] = -1;
     end
     core_edges = 0;
     axil_edges = 0;
     accepted = 0;
     elements = 0;
     lasts = 0;
+    last_element_edge = 0;
+    strobe_idle_edges = 0;
 
     // one subframe and the next symbol 0 of the workload case
     beats[Beats - 1] = '1;
