@@ -18,7 +18,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 SRAM_LIBS := $(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
 
-.PHONY: all synth floorplan place cts route eco handoff handoff-views worst-paths picture congestion signoff drc-extra own-checks test-own-checks ci ci-flow model-check function equivalence image early check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts route handoff handoff-views worst-paths picture congestion signoff drc-extra own-checks test-own-checks ci ci-flow model-check function equivalence image early check-floorplan test-check-floorplan \
 	test-ci-checks test-equivalence test-open-value clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -33,16 +33,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One layout stage: flow/NAME.tcl (or the script given second), logged to NAME.log in build/flow/logs (or the
-# folder given third)
+# One layout stage: flow/NAME.tcl, logged to NAME.log in build/flow/logs
+LOGS := $(BUILD)/logs
 define run_stage
-	@mkdir -p $(or $(3),$(BUILD)/logs)
+	@mkdir -p $(LOGS)
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	if $(PLACE_AND_ROUTE) $(or $(2),flow/$(1).tcl) > $(or $(3),$(BUILD)/logs)/$(1).log 2>&1; then \
+	if $(PLACE_AND_ROUTE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
 		echo "stage $(1): $$(( $$(date +%s) - start )) s"; \
 	else \
-		tail -30 $(or $(3),$(BUILD)/logs)/$(1).log; echo "stage $(1) failed, see $(or $(3),$(BUILD)/logs)/$(1).log"; exit 1; \
+		tail -30 $(LOGS)/$(1).log; echo "stage $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -117,7 +117,7 @@ $(BUILD)/7_clock_tree.odb: $(BUILD)/stamps/7_clock_tree $(BUILD)/6_detail_place.
 cts: $(BUILD)/7_clock_tree.odb
 	@grep -E "^clock|^clocks|^hold repair: .* in all|^setup repair: .* in all" $(BUILD)/logs/clock_tree.log
 
-# Routing: global routes with antenna repair and fill, then detailed routes
+# Routing: global routes with hold and antenna repair, then detailed routes
 $(BUILD)/stamps/8_global_route: $(BUILD)/7_clock_tree.odb FORCE
 	$(call stamp,$(BUILD)/7_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON),$(PLACE_AND_ROUTE))
 $(BUILD)/8_global_route.odb: $(BUILD)/stamps/8_global_route $(BUILD)/7_clock_tree.odb
@@ -128,60 +128,50 @@ $(BUILD)/stamps/9_detail_route: $(BUILD)/8_global_route.odb FORCE
 $(BUILD)/9_detail_route.odb: $(BUILD)/stamps/9_detail_route $(BUILD)/8_global_route.odb
 	$(call run_stage,detail_route)
 
-route: $(BUILD)/9_detail_route.odb
-
-# ECO on the routed design: what is left of setup, hold and slew; passes the design on unchanged if nothing is
+# Repair on the routed design: what is left of setup, hold and slew; passes the design on unchanged if nothing is
 $(BUILD)/stamps/10_eco: $(BUILD)/9_detail_route.odb FORCE
-	$(call stamp,$(BUILD)/9_detail_route.odb flow/eco.tcl flow/routed_timing.tcl flow/scale_spef.py $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+	$(call stamp,$(BUILD)/9_detail_route.odb flow/eco.tcl flow/routed_changes.tcl flow/routed_timing.tcl flow/scale_spef.py \
+		$(FLOW_COMMON),$(PLACE_AND_ROUTE))
 $(BUILD)/10_eco.odb: $(BUILD)/stamps/10_eco $(BUILD)/9_detail_route.odb
 	$(call run_stage,eco)
 
-eco: $(BUILD)/10_eco.odb
+# Setup margin against the fill's capacitance: repair trees rebuilt, cells sized by load and buffers at long
+# wires, in two rounds that each route and extract their changes
+$(BUILD)/stamps/11_setup_margin: $(BUILD)/10_eco.odb FORCE
+	$(call stamp,$(BUILD)/10_eco.odb $(BUILD)/10_eco.slow.spef $(BUILD)/10_eco.fast.spef flow/setup_margin.tcl \
+		flow/setup_margin_rules.tcl flow/routed_changes.tcl flow/capacitance_margin.tcl flow/routed_timing.tcl flow/scale_spef.py \
+		$(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(BUILD)/11_setup_margin.odb: $(BUILD)/stamps/11_setup_margin $(BUILD)/10_eco.odb
+	$(call run_stage,setup_margin)
+	@grep -E "^(Before|After|Round|routed|capacitance|hold|round|Cells)" $(BUILD)/11_setup_margin_changes.txt
 
-# Release 1.1: an ECO on the routed release 1.0 database, in a folder of its own. The stages above stay as they
-# are, so that the base layout is rebuilt exactly; eco/eco1.tcl reads its last database and writes 11_eco1.odb.
-ECO1 := $(BUILD)/eco1
-ECO1_FILES := eco/eco1.tcl eco/eco1_timing.tcl eco/eco1_spares.tcl flow/capacitance_margin.tcl flow/routed_timing.tcl \
-	flow/scale_spef.py
-$(BUILD)/stamps/11_eco1: $(BUILD)/10_eco.odb FORCE
-	$(call stamp,$(BUILD)/10_eco.odb $(BUILD)/10_eco.slow.spef $(BUILD)/10_eco.fast.spef $(ECO1_FILES) $(FLOW_COMMON),$(PLACE_AND_ROUTE))
-$(ECO1)/11_eco1.odb: export ECO_BUILD := $(ECO1)
-$(ECO1)/11_eco1.odb: $(BUILD)/stamps/11_eco1 $(BUILD)/10_eco.odb
-	$(call run_stage,eco1,eco/eco1.tcl,$(ECO1)/logs)
-	@sed -n '/^Before the ECO/,$$p' $(ECO1)/eco1_changes.txt | grep -E "^(Before|After|routed|capacitance|hold|Spare|spare|Cells|decoupling|router)"
+# Spare cell groups, then decoupling cells and fill, with global routes for the new nets
+$(BUILD)/stamps/12_spares_decap: $(BUILD)/11_setup_margin.odb FORCE
+	$(call stamp,$(BUILD)/11_setup_margin.odb flow/spares_decap.tcl flow/spare_groups.tcl flow/routed_changes.tcl \
+		$(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(BUILD)/12_spares_decap.odb: $(BUILD)/stamps/12_spares_decap $(BUILD)/11_setup_margin.odb
+	$(call run_stage,spares_decap)
+	@grep -E "^(spare|decoupling)" $(LOGS)/spares_decap.log
 
-.PHONY: eco1
-eco1: $(ECO1)/11_eco1.odb
+# Detailed routes of the last changes, extraction and timing: the layout that the views are made from
+$(BUILD)/stamps/13_final_route: $(BUILD)/12_spares_decap.odb FORCE
+	$(call stamp,$(BUILD)/12_spares_decap.odb flow/final_route.tcl flow/routed_changes.tcl flow/routed_timing.tcl \
+		flow/scale_spef.py $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(BUILD)/13_final_route.odb: $(BUILD)/stamps/13_final_route $(BUILD)/12_spares_decap.odb
+	$(call run_stage,final_route)
 
-# The layout that the views, the own checks and the rule runs below take: the base layout (release 1.0) or
-# the ECO's (make LAYOUT=eco1 ...). The views go to final/ in the layout's folder.
-LAYOUT ?= base
-ifeq ($(LAYOUT),base)
-LAYOUT_DIR := $(BUILD)
-LAYOUT_DB := $(BUILD)/10_eco.odb
-LAYOUT_SIGNOFF := $(TOP)
-FILL_DAMAGE := tests/cases/fill/wide_uncertainty.tcl
-else ifeq ($(LAYOUT),eco1)
-LAYOUT_DIR := $(ECO1)
-LAYOUT_DB := $(ECO1)/11_eco1.odb
-LAYOUT_SIGNOFF := $(TOP)_eco1
-# The ECO's own targets for the slow corner's setup slack with the fill: with 25 % more capacitance, and with
-# the fill extracted as grounded metal
+route: $(BUILD)/13_final_route.odb
+
+LAYOUT_DB := $(BUILD)/13_final_route.odb
+# Release 1.2's own targets for the slow corner's setup slack with the fill: with 25 % more capacitance, and
+# with the fill extracted as grounded metal
 export FILL_MARGIN_TARGET := 0.40
 export FILL_GROUNDED_TARGET := 0.60
-FILL_DAMAGE := tests/cases/fill/eco1_wide_uncertainty.tcl
-else
-$(error LAYOUT is base or eco1)
-endif
-LOGS := $(LAYOUT_DIR)/logs
-export LAYOUT_DB
-# The layout that make handoff delivers: release 1.1 is the ECO's
-RELEASE_LAYOUT := eco1
+FILL_DAMAGE := tests/cases/fill/wide_uncertainty.tcl
 
 # Hand-off views: DEF, netlist, abstract LEF, constraints, pin order; Liberty and SPEF at each corner, each
 # written in a session that loads that corner alone; the GDS with the cells' and SRAMs' layouts merged in
-FINAL := $(LAYOUT_DIR)/final
-export FINAL_DIR := $(FINAL)
+FINAL := $(BUILD)/final
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_REFS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STREAM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -190,10 +180,10 @@ STREAM_GDS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(KIT_REFS)/sg13g2_sram/gds/$(cell).gds)
 VIEW_CORNERS := slow typical fast
 
-$(LAYOUT_DIR)/stamps/final: $(LAYOUT_DB) FORCE
+$(BUILD)/stamps/final: $(LAYOUT_DB) FORCE
 	$(call stamp,$(LAYOUT_DB) flow/final.tcl flow/layout_views.tcl $(FLOW_COMMON),$(PLACE_AND_ROUTE))
-$(FINAL)/$(TOP).def: $(LAYOUT_DIR)/stamps/final $(LAYOUT_DB)
-	$(call run_stage,final,,$(LOGS))
+$(FINAL)/$(TOP).def: $(BUILD)/stamps/final $(LAYOUT_DB)
+	$(call run_stage,final)
 	@grep "^final:" $(LOGS)/final.log
 
 $(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).def flow/timing_view.tcl flow/routed_timing.tcl flow/scale_spef.py flow/layout_views.tcl
@@ -201,7 +191,7 @@ $(FINAL)/$(TOP)_%.lib: $(FINAL)/$(TOP).def flow/timing_view.tcl flow/routed_timi
 	@VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
 		|| { tail -20 $(LOGS)/timing_view_$*.log; exit 1; }
 
-$(LAYOUT_DIR)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
+$(BUILD)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 	@echo "GDS"
 	@$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) \
 		--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --top $(TOP) --out $@ > $(LOGS)/stream_gds.log 2>&1 \
@@ -211,8 +201,8 @@ $(LAYOUT_DIR)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 # Fill, in the GDS alone: Activ with GatPoly, Metal1 to Metal5 and TopMetal1. TopMetal2 stays empty for the
 # chip. The fill's metal shapes are listed for fill-timing.
 FILL_THREADS ?= 4
-FILL_SHAPES := $(LAYOUT_DIR)/$(TOP)_fill_shapes.txt
-$(FINAL)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP)_unfilled.gds flow/metal_fill.py
+FILL_SHAPES := $(BUILD)/$(TOP)_fill_shapes.txt
+$(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py
 	@echo "fill"
 	@$(KLAYOUT_PYTHON) flow/metal_fill.py --gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) \
 		--shapes $(FILL_SHAPES) > $(LOGS)/metal_fill.log 2>&1 || { tail -20 $(LOGS)/metal_fill.log; exit 1; }
@@ -221,15 +211,15 @@ $(FINAL)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP)_unfilled.gds flow/metal_fill.py
 HANDOFF_VIEWS := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
 handoff-views: $(HANDOFF_VIEWS)
 
-# Release 1.1: the ECO's views
-handoff:
-	$(MAKE) LAYOUT=$(RELEASE_LAYOUT) handoff-views check-views compare-abstracts
-	@ls $(BUILD)/$(if $(filter base,$(RELEASE_LAYOUT)),,$(RELEASE_LAYOUT)/)final
+# The release's views, read back
+handoff: handoff-views
+	$(MAKE) check-views
+	@ls $(FINAL)
 
 # The views read back as a chip reads them: the abstract with the technology LEF, each Liberty view in a
 # boundary run against the flat timing of its corner, and the netlist linked, with its scan chains walked.
 # The netlist is linked in OpenSTA, whose log shows every link warning (tools/README.rst says why).
-VIEWS := build/views$(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
+VIEWS := build/views
 STA ?= sta
 LEF_VIEW_CHECK = $(PLACE_AND_ROUTE) flow/check_views_lef.tcl
 FLAT_VIEW_TIMING = $(PLACE_AND_ROUTE) flow/check_views_flat.tcl
@@ -350,10 +340,10 @@ test-own-checks: handoff-views
 .PHONY: current-density test-current-density
 CURRENT_DENSITY_CHECK = $(PYTHON) flow/check_current_density.py
 current-density:
-	@mkdir -p $(LAYOUT_DIR)/power_check
+	@mkdir -p $(BUILD)/power_check
 	@status=0; $(CURRENT_DENSITY_CHECK) $(SIGNOFF_OUT)/ir $(addprefix --lef ,$(STREAM_LEFS)) \
-		> $(LAYOUT_DIR)/power_check/current_density.txt || status=1; \
-	cat $(LAYOUT_DIR)/power_check/current_density.txt; exit $$status
+		> $(BUILD)/power_check/current_density.txt || status=1; \
+	cat $(BUILD)/power_check/current_density.txt; exit $$status
 
 # The check must print the line that tests/cases/current_density/cases.txt names for each case
 test-current-density:
@@ -369,110 +359,78 @@ test-current-density:
 		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
 	done
 
-# Sign-off from a clean build: synthesis to the base layout (release 1.0) and its ECO (release 1.1), with the
-# views of both; the sign-off command on the base and on the ECO configuration side by side; then the project's
-# own checks and simulations on the ECO's views, and the density and extra rules on its filled GDS. Every part
-# runs; any failure fails the target. SIGNOFF_FLAGS go to the ECO's run (the release's).
-SIGNOFF_OUT ?= build/signoff/$(LAYOUT_SIGNOFF)
+# Sign-off from a clean build: synthesis to the routed layout and its views, the sign-off command with the kit's
+# extra DRC rules beside it (they take about 45 minutes on their own), then the project's own checks and
+# simulations on the views, the idle power and the density rules on the filled GDS. Every part runs; any
+# failure fails the target. SIGNOFF_FLAGS go to the sign-off command.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_JOBS ?= 8
+EXTRA_DRC_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := check-views test-views compare-abstracts test-compare-abstracts own-checks test-own-checks xcheck scan-sim \
-	current-density test-current-density worst-paths fill-timing test-fill-timing drc-density drc-extra
+SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
+	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) handoff-views
-	$(MAKE) LAYOUT=eco1 handoff-views
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1 & base=$$!; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS) \
-		> build/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; echo "sign-off of the base layout:"; cat build/signoff/$(TOP).log; \
-	wait $$eco || status=1; echo "sign-off of the ECO layout:"; cat build/signoff/$(TOP)_eco1.log; \
-	$(MAKE) LAYOUT=base worst-paths || status=1; \
+	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(EXTRA_DRC_JOBS) --out build/signoff/$(TOP)_extra_drc \
+		> build/signoff/$(TOP)_extra_drc.log 2>&1 & extra=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/$(TOP).log 2>&1 \
+		|| status=1; \
+	cat build/signoff/$(TOP).log; \
 	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) LAYOUT=eco1 $$step || { status=1; echo "signoff: $$step failed"; }; \
+		$(MAKE) $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
+	wait $$extra || { status=1; echo "signoff: the extra DRC rules failed"; }; \
+	echo "extra DRC rules:"; cat build/signoff/$(TOP)_extra_drc.log; \
 	exit $$status
 
 # Ten worst setup and hold endpoints of the layout's sign-off run, with their path class
 worst-paths:
-	@$(PYTHON) flow/worst_endpoints.py --timing $(SIGNOFF_OUT)/timing/func > $(LAYOUT_DIR)/worst_endpoints.rst \
-		|| { cat $(LAYOUT_DIR)/worst_endpoints.rst; exit 1; }
-	@cat $(LAYOUT_DIR)/worst_endpoints.rst
+	@$(PYTHON) flow/worst_endpoints.py --timing $(SIGNOFF_OUT)/timing/func > $(BUILD)/worst_endpoints.rst \
+		|| { cat $(BUILD)/worst_endpoints.rst; exit 1; }
+	@cat $(BUILD)/worst_endpoints.rst
 
-# The kit's DRC with its extra rules on the layout's final GDS, which the whole run leaves out (about 40 minutes)
+# The kit's DRC with its extra rules on the final GDS, which the whole run leaves out (about 40 minutes)
 drc-extra: handoff-views
-	signoff run signoff/$(TOP)_extra_drc.toml -D final=$(FINAL) --only drc -j $(SIGNOFF_JOBS) \
-		--out build/signoff/$(LAYOUT_SIGNOFF)_extra_drc
+	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_extra_drc
 
-# The kit's density rules on the layout's filled GDS. TopMetal2 is left to the chip, so its global density rule
-# (TM2.c) fails here, and signoff/pending lists it.
+# The kit's density rules on the filled GDS. TopMetal2 is left to the chip, so its global density rule (TM2.c)
+# fails here, and signoff/pending lists it.
 .PHONY: drc-density fill-timing
 drc-density: handoff-views
-	signoff run signoff/$(TOP)_density.toml -D final=$(FINAL) --only drc -j $(SIGNOFF_JOBS) \
-		--out build/signoff/$(LAYOUT_SIGNOFF)_density
+	signoff run signoff/$(TOP)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_density
 
 # Timing with the fill, which the extraction does not see: each corner and mode with the routed parasitics,
-# with every capacitance raised by the margin, and with the fill extracted as grounded metal. The ECO's
-# layout is held to its own targets at the slow corner (FILL_MARGIN_TARGET, FILL_GROUNDED_TARGET).
+# with every capacitance raised by the margin, and with the fill extracted as grounded metal. The slow corner
+# is held to the release's targets (FILL_MARGIN_TARGET, FILL_GROUNDED_TARGET).
 fill-timing: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
 	@status=0; for corner in slow fast; do for mode in func shift; do \
 		log=$(LOGS)/fill_timing_$${corner}_$$mode.log; \
-		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing \
+		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) FILL_TIMING_OUT=$(BUILD)/fill_timing \
 			$(PLACE_AND_ROUTE) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
 		grep -E "^(fill timing|grounded fill)" $$log || tail -5 $$log; \
 	done; done; exit $$status
 
-# The fill timing must fail where the margin takes the last of the slack, and, where the layout has targets,
-# where the slack stays positive but falls below them
+# The fill timing must fail where the margin takes the last of the slack, and where the slack stays positive
+# but falls below its target
 .PHONY: test-fill-timing
 test-fill-timing: $(FINAL)/$(TOP)_slow.lib
-	@if CHECK_DAMAGE=$(FILL_DAMAGE) FILL_CORNER=slow FILL_MODE=func FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing_test \
+	@if CHECK_DAMAGE=$(FILL_DAMAGE) FILL_CORNER=slow FILL_MODE=func FILL_TIMING_OUT=$(BUILD)/fill_timing_test \
 		$(PLACE_AND_ROUTE) flow/fill_timing.tcl > $(LOGS)/fill_timing_test.log 2>&1; \
 		then echo "fill timing: passed a bad input"; exit 1; \
 	elif grep -q "negative worst slacks" $(LOGS)/fill_timing_test.log; \
 		then echo "fill timing: failed as it must: $$(grep -m1 'negative worst' $(LOGS)/fill_timing_test.log)"; \
 	else tail -5 $(LOGS)/fill_timing_test.log; echo "fill timing: the test did not run"; exit 1; fi
-	@if [ -n "$(FILL_MARGIN_TARGET)" ]; then \
-		if CHECK_DAMAGE=tests/cases/fill/target_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func FILL_SHAPES=$(FILL_SHAPES) \
-			FILL_TIMING_OUT=$(LAYOUT_DIR)/fill_timing_test $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
-			> $(LOGS)/fill_timing_target_test.log 2>&1; \
-			then echo "fill timing target: passed a bad input"; exit 1; \
-		elif grep -q "below its target" $(LOGS)/fill_timing_target_test.log \
-			&& ! grep -q "setup WNS *-" $(LOGS)/fill_timing_target_test.log; \
-			then echo "fill timing target: failed as it must: $$(grep -m1 'below its target' $(LOGS)/fill_timing_target_test.log)"; \
-		else tail -5 $(LOGS)/fill_timing_target_test.log; echo "fill timing target: the test did not fail at the target"; exit 1; fi; \
-	fi
-
-# The ECO's abstract against the base layout's: the same LEF but for what it holds of the inside (obstructions),
-# and the same pin-order file, so that release 1.1 drops into a chip built around release 1.0
-.PHONY: compare-abstracts test-compare-abstracts
-COMPARE_ABSTRACTS = $(PYTHON) flow/compare_abstracts.py
-compare-abstracts:
-	@if [ "$(LAYOUT)" = base ]; then echo "compare-abstracts: the base layout is the reference"; exit 0; fi; \
-	$(MAKE) LAYOUT=base $(BUILD)/final/$(TOP).def > /dev/null && \
-	$(COMPARE_ABSTRACTS) --reference $(BUILD)/final/$(TOP).lef --lef $(FINAL)/$(TOP).lef \
-		--reference-pins $(BUILD)/final/$(TOP)_north_pins.txt --pins $(FINAL)/$(TOP)_north_pins.txt
-
-# The comparison must fail on each case of tests/cases/abstracts/cases.txt, at the line that the case names
-test-compare-abstracts: $(FINAL)/$(TOP).def
-	@mkdir -p $(LAYOUT_DIR)/abstract_cases
-	@$(PYTHON) tests/cases/abstracts/make_cases.py --lef $(FINAL)/$(TOP).lef --pins $(FINAL)/$(TOP)_north_pins.txt \
-		--out $(LAYOUT_DIR)/abstract_cases
-	@grep -v '^#' tests/cases/abstracts/cases.txt | while IFS='|' read -r case expected; do \
-		case=$$(echo $$case); expected=$$(echo $$expected); \
-		if output=$$($(COMPARE_ABSTRACTS) --reference $(FINAL)/$(TOP).lef --lef $(LAYOUT_DIR)/abstract_cases/$$case.lef \
-			--reference-pins $(FINAL)/$(TOP)_north_pins.txt --pins $(LAYOUT_DIR)/abstract_cases/$$case.txt); then \
-			echo "$$case: the comparison passed a bad input"; exit 1; \
-		elif echo "$$output" | grep -q "^FAIL $$expected"; then \
-			echo "$$case: $$(echo "$$output" | grep -m1 "^FAIL $$expected" | cut -c1-150)"; \
-		else echo "$$case: failed, but not at '$$expected'"; echo "$$output" | tail -3; exit 1; fi; \
-	done
-	@if $(COMPARE_ABSTRACTS) --reference $(FINAL)/$(TOP).lef --lef $(LAYOUT_DIR)/abstract_cases/inside.lef \
-		--reference-pins $(FINAL)/$(TOP)_north_pins.txt --pins $(LAYOUT_DIR)/abstract_cases/inside.txt > /dev/null; \
-		then echo "inside: passed, as a change inside the block must"; \
-		else echo "inside: the comparison failed on a change inside the block"; exit 1; fi
+	@if CHECK_DAMAGE=tests/cases/fill/target_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func FILL_SHAPES=$(FILL_SHAPES) \
+		FILL_TIMING_OUT=$(BUILD)/fill_timing_test $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
+		> $(LOGS)/fill_timing_target_test.log 2>&1; \
+		then echo "fill timing target: passed a bad input"; exit 1; \
+	elif grep -q "below its target" $(LOGS)/fill_timing_target_test.log \
+		&& ! grep -q "setup WNS *-" $(LOGS)/fill_timing_target_test.log; \
+		then echo "fill timing target: failed as it must: $$(grep -m1 'below its target' $(LOGS)/fill_timing_target_test.log)"; \
+	else tail -5 $(LOGS)/fill_timing_target_test.log; echo "fill timing target: the test did not fail at the target"; exit 1; fi
 
 # CI: synthesis through global placement and scan stitching, then the gate on constraints, macros and supplies
 $(BUILD)/stamps/ci_checks: $(BUILD)/5_scan_stitch.odb FORCE
@@ -619,13 +577,12 @@ scan-sim: $(BUILD)/5_scan_stitch.odb
 	verdict=$$(grep -E '^SCAN (PASS|FAIL)' $(SIM_BUILD)/scan.log | tail -1); \
 	echo "$${verdict:-no verdict} ($$(( $$(date +%s) - start )) s, exit $$status, log $(SIM_BUILD)/scan.log)"; \
 	[ $$status -eq 0 ] && [ "$$verdict" = "SCAN PASS" ]
-
 # Idle power: the final netlist runs one subframe of the workload case and then waits with the stream idle;
 # power over that window alone, at the typical corner with the routed parasitics, by group. The check fails
 # where a region gate or the BIST gate passes an edge in the window, and where the idle power is over 40 % of
 # release 1.1's, measured by the same script on its layout (run 14).
 .PHONY: idle-power test-idle-power
-IDLE_OUT = $(LAYOUT_DIR)/idle
+IDLE_OUT = $(BUILD)/idle
 IDLE_GATES ?= u_front_gate u_memory_gate u_back_gate u_bist_gate
 IDLE_BASELINE_MW ?= 6.539
 IDLE_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json

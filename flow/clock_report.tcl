@@ -115,6 +115,9 @@ proc report_clock_trees {corners} {
                 $clock $corner $count $worst $worst_name $window]
             dict set figures $clock $corner port_offset $worst
             dict set figures $clock $corner port_window $window
+            if {abs($worst) > $window} {
+                dict lappend figures problems "port registers of $clock outside the window at the $corner corner"
+            }
 
             # Each SRAM against the registers that capture its read data: it must not be clocked later
             foreach pin $macros {

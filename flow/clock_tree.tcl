@@ -27,20 +27,25 @@ foreach inst [$block getInsts] {
 # Trees
 # Leaves of at most 8 sinks, the kit's fanout limit. The builder buffers the long way from the west clock
 # ports itself; a fixed buffer distance of 100 um gave chains of 27 cells and a later tree.
-clock_tree_synthesis -sink_clustering_size $clock_fanout_limit
+# Buffers only: the SRAM clock pins are hung on the tree below, which needs every net of a path to carry the
+# clock's own polarity
+clock_tree_synthesis -sink_clustering_size $clock_fanout_limit -no_inverters
 set ::clock_tree_built 1
 
 # SRAM clocks on the tree
 # Each SRAM takes its clock from the first ungated net above the leaf of its read data registers that has
 # room under the fanout limit, so that it is clocked at least one buffer ahead of them and its 6.6 ns read
-# keeps the time it has. The capture registers sit behind a clock gate, and the SRAM must not.
+# keeps the time it has. The capture registers sit behind one or two clock gates (a region gate near the
+# root, a bank gate below it), and the SRAM must sit above the topmost of them.
 proc net_loads {net} {
     llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
 }
-# The nets from a clock leaf up to the port, and how many of them lie behind a clock gate
+# The nets from a clock leaf up to the port, the index of the first of them above every clock gate on the
+# way, and the number of gates passed
 proc clock_path_up {leaf} {
     set nets [list $leaf]
-    set gated 0
+    set ungated 0
+    set gates 0
     set net $leaf
     while {![llength [$net getBTerms]]} {
         set driver {}
@@ -51,13 +56,15 @@ proc clock_path_up {leaf} {
             set net [[$driver findITerm A] getNet]
         } elseif {$master eq "sg13g2_slgcp_1"} {
             set net [[$driver findITerm CLK] getNet]
-            set gated [llength $nets]
+            set ungated [llength $nets]
+            incr gates
         } else {
             return {}
         }
+        if {$net eq "NULL"} { return {} }
         lappend nets $net
     }
-    list $nets $gated
+    list $nets $ungated $gates
 }
 foreach name $srams {
     set leaves {}
@@ -68,17 +75,17 @@ foreach name $srams {
     }
     if {![dict size $leaves]} { stop "no read data registers found for $name" }
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-    lassign [clock_path_up $leaf] nets gated
-    if {![llength $nets]} { stop "the clock leaf of $name does not lead back to a clock port" }
+    lassign [clock_path_up $leaf] nets ungated gates
+    if {![llength $nets]} { stop "the clock leaf of $name does not lead back to a clock port through buffers and gates" }
     set chosen {}
-    for {set level [expr {max(1, $gated)}]} {$level < [llength $nets]} {incr level} {
+    for {set level [expr {max(1, $ungated)}]} {$level < [llength $nets]} {incr level} {
         set net [lindex $nets $level]
         if {[net_loads $net] < $clock_fanout_limit} { set chosen $net; break }
     }
-    if {$chosen eq ""} { stop "no ungated net above the clock leaf of $name has room for its clock pin" }
+    if {$chosen eq ""} { stop "no net above the $gates clock gates over the leaf of $name has room for its clock pin" }
     [[$block findInst $name] findITerm A_CLK] connect $chosen
     puts "sram clock: $name on [$chosen getName], $level levels above the leaf of its read data registers,\
-        [expr {$gated ? "above their clock gate" : "no clock gate between"}]"
+        above $gates clock gates"
 }
 estimate_parasitics -placement
 
@@ -98,6 +105,42 @@ while {1} {
     estimate_parasitics -placement
 }
 puts [format "axil_clk root: %d buffers added, %.3f ns left between the means at the slow corner" $added $gap]
+
+# Port registers near the mean
+# The port registers sit on free leaves, while most registers lie behind one or two gates, which the builder
+# balances only coarsely. A free leaf whose port registers come more than a quarter of the sign-off's window
+# ahead of the mean at the slow corner gets a buffer of its driver's size after that driver, a pass at a time,
+# so that the port budgets keep their margin at both corners.
+set port_names [port_registers]
+foreach clock {clk axil_clk} {
+    set window [expr {max($port_window_share * [get_property [get_clocks $clock] period], $port_window_floor)}]
+    set delayed 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        lassign [clock_sinks $clock] registers
+        set arrivals {}
+        foreach pin $registers { dict set arrivals [get_full_name [$pin instance]] [list $pin [clock_arrival $pin $clock slow]] }
+        set mean [expr {[tcl::mathop::+ {*}[lmap item [dict values $arrivals] { lindex $item 1 }]] / [dict size $arrivals]}]
+        set early {}
+        set earliest 0.0
+        foreach name $port_names {
+            if {![dict exists $arrivals $name]} continue
+            lassign [dict get $arrivals $name] pin arrival
+            set earliest [expr {min($earliest, $arrival - $mean)}]
+            if {$arrival - $mean < -$window / 4} { dict set early [get_full_name [get_nets -of_objects $pin]] 1 }
+        }
+        if {![dict size $early]} break
+        foreach leaf [dict keys $early] {
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+            set cell [get_property $driver ref_name]
+            if {![string match sg13g2_buf_* $cell]} { set cell sg13g2_buf_2 }
+            insert_buffer -net $leaf -buffer_cell $cell -buffer_name clk_port_delay -net_name clk_port_delay
+            incr delayed
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "port registers of %s: %d leaves delayed, earliest %+.3f ns from the mean at the slow corner, window %.3f ns" \
+        $clock $delayed $earliest $window]
+}
 detailed_placement
 estimate_parasitics -placement
 

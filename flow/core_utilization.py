@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Utilization of the core in a DEF as the floorplan counts it: standard cells (fill left out) and macros over
-the core, which is the die less the margins of the layout settings."""
+"""Utilization of the core in a DEF as the floorplan counts it: standard cells (fill and decoupling cells left
+out) and macros over the core, which is the die less the margins of the layout settings."""
 
 import argparse
 import os
 import re
 import sys
 
-FILL = re.compile(r"^sg13g2_fill_")
+SPACERS = re.compile(r"^sg13g2_(fill|decap)_")
 
 
 def lef_sizes(paths):
@@ -85,12 +85,14 @@ def main():
     core_width = (die[2] - die[0]) / units - 2 * margin_x
     core_height = (die[3] - die[1]) / units - 2 * margin_y
     cells = sum(sizes[master][0] * sizes[master][1] for master in components
-                if not FILL.match(master) and not master.startswith("RM_"))
+                if not SPACERS.match(master) and not master.startswith("RM_"))
     macros = sum(sizes[master][0] * sizes[master][1] for master in components if master.startswith("RM_"))
-    count = sum(1 for master in components if not FILL.match(master) and not master.startswith("RM_"))
+    count = sum(1 for master in components if not SPACERS.match(master) and not master.startswith("RM_"))
+    spacers = sum(1 for master in components if SPACERS.match(master))
     utilization = 100 * (cells + macros) / (core_width * core_height)
     print(f"PASS core utilization: {utilization:.2f} % ({count} standard cells {cells:.0f} um2, "
-          f"macros {macros:.0f} um2, core {core_width:.2f} x {core_height:.2f} um)")
+          f"macros {macros:.0f} um2, core {core_width:.2f} x {core_height:.2f} um; "
+          f"{spacers} fill and decoupling cells left out)")
     return 0
 
 

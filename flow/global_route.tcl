@@ -1,4 +1,4 @@
-# Global routes, antenna repair and fill
+# Global routes, hold and antenna repair
 
 source flow/common.tcl
 load_clocked_stage 7_clock_tree
@@ -34,9 +34,6 @@ puts "antenna repair: $diodes"
 detailed_placement
 check_antennas -report_file $build/8_antennas.rpt
 
-# Fill only: the kit's decap cells break M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement
 
 # Timing on the global routes

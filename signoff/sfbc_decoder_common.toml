@@ -1,5 +1,5 @@
-# Settings shared by the sign-off configurations of the base layout (release 1.0), the ECO layout (release
-# 1.1) and their DRC runs; each names its own layout under [files]
+# Settings shared by the sign-off configuration of the block and its two DRC runs, each of which names the
+# layout under [files]
 design = "design.json"
 patience = 3
 # The register clock is the core clock divided by two, with rising edges aligned

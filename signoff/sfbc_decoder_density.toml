@@ -7,11 +7,7 @@ include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml
 density = true
 extra_rules = false
 
-# The layout: the base one by default; make passes -D final=... for the ECO's
-[vars]
-final = "build/flow/final"
-
 [files]
 synth = "build/flow/synth/sfbc_decoder.v"
-def = "$final/sfbc_decoder.def"
-gds = "$final/sfbc_decoder.gds"
+def = "build/flow/final/sfbc_decoder.def"
+gds = "build/flow/final/sfbc_decoder.gds"

@@ -1,3 +1,3 @@
-# 0.5 ns more setup uncertainty: the ECO layout's slack stays positive with the fill's capacitance margin, but
+# 0.5 ns more setup uncertainty: the layout's slack stays positive with the fill's capacitance margin, but
 # falls below its target of 0.40 ns there
 set_clock_uncertainty -setup 0.76 [get_clocks {clk axil_clk}]

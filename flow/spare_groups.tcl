@@ -1,5 +1,5 @@
-# Spare cells of the release 1.1 ECO: small groups of gates across the standard-cell area for a later
-# metal-only change. Inputs are tied, outputs open, and each cell is dont_touch. No spare is a flip-flop.
+# Spare cells: small groups of gates across the standard-cell area for a later metal-only change. Inputs are
+# tied, outputs open, and each cell is dont_touch. No spare is a flip-flop.
 
 namespace eval spares {}
 
@@ -18,6 +18,8 @@ set spares::ties {lo {sg13g2_tielo L_LO} hi {sg13g2_tiehi L_HI}}
 # 95 um, since legalization moves the groups by a few um.
 set spares::reach 100.0
 set spares::plan_reach 95.0
+# Largest share of the standard cell area that the groups may take, in percent
+set spares::area_share 1.0
 
 # Group sites from where the logic sits. Squares of pitch P put every cell of a square within P/sqrt(2) of
 # its centre, so P = reach * sqrt(2) = 134 um for the planned reach of 95 um. A square with cells gets a site at its centre, moved into the

@@ -1,3 +1,0 @@
-# 0.8 ns more setup uncertainty: the ECO layout's routed parasitics still meet it, the fill's capacitance
-# margin does not
-set_clock_uncertainty -setup 1.06 [get_clocks {clk axil_clk}]
