@@ -87,6 +87,20 @@ foreach name $srams {
     puts "sram clock: $name on [$chosen getName], $level levels above the leaf of its read data registers,\
         above $gates clock gates"
 }
+
+# SRAM clock buffers
+# Hung straight on a net near the root, the seven clock pins put long wires on it, and the farthest pins saw
+# slews of 0.75 ns at the slow corner. Each pin gets a buffer of its own beside it, and the way there is
+# buffered as a long clock wire.
+set dbu [$block getDefUnits]
+foreach name $srams {
+    set box [[[$block findInst $name] findITerm A_CLK] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -load_pins [get_pins $name/A_CLK] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name sram_clock -net_name sram_clock
+}
+repair_clock_nets
 estimate_parasitics -placement
 
 # Balance
