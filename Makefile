@@ -452,8 +452,9 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
 # CI: the function checks, then the flow to placement with its gates, the tests of those gates, the proof,
-# the early sign-off and the four-state check
-CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck
+# the early sign-off, the four-state check and the idle check on the RTL with its held-open gates
+CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck \
+	idle-rtl test-idle-rtl
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -624,3 +625,40 @@ test-idle-power: $(FINAL)/$(TOP)_typical.lib
 .PHONY: idle-power-case
 idle-power-case:
 	$(call idle_run,$(IDLE_CASE_OUT),$(IDLE_CASE_OUT)/$(TOP).v)
+
+# The same idle window on the RTL: the region and BIST clocks at the top must pass no edge in it. Each change of
+# tests/cases/idle/mutants.txt keeps one gate open, which no testbench sees at the ports, and must fail it.
+.PHONY: idle-rtl test-idle-rtl
+IDLE_RTL_OUT := build/idle_rtl
+# idle_rtl_run OUT RTL_DIR: the idle testbench on the RTL under RTL_DIR, and the edges of the gated clocks
+define idle_rtl_run
+	@mkdir -p $(1)
+	@printf '%s\n' +define+FUNCTIONAL $(addprefix $(2)/,$(RTL)) tests/idle/sfbc_decoder_idle_tb.sv $(SIM_MODELS) > $(1)/idle.f
+	@$(call SIMULATE_RUN,$(1)/idle.f,sfbc_decoder_idle_tb) +vcd=$(1)/idle.vcd $(IDLE_CYCLES) > $(1)/sim.log 2>&1 \
+		|| { tail -5 $(1)/sim.log; echo "idle simulation failed, see $(1)/sim.log"; exit 1; }
+	@$(PYTHON) tests/idle/check_rtl_gates.py --vcd $(1)/idle.vcd --sim-log $(1)/sim.log
+endef
+
+idle-rtl:
+	$(call idle_rtl_run,$(IDLE_RTL_OUT)/rtl,.)
+
+test-idle-rtl:
+	@grep -v '^#' tests/cases/idle/mutants.txt | while IFS='|' read -r name file text replacement clock; do \
+		name=$$(echo $$name); file=$$(echo $$file); text=$$(echo "$$text" | sed 's/^ *//; s/ *$$//'); \
+		replacement=$$(echo "$$replacement" | sed 's/^ *//; s/ *$$//'); clock=$$(echo $$clock); \
+		rm -rf $(IDLE_RTL_OUT)/$$name && mkdir -p $(IDLE_RTL_OUT)/$$name/rtl && cp rtl/*.sv $(IDLE_RTL_OUT)/$$name/rtl/; \
+		TEXT="$$text" REPLACEMENT="$$replacement" $(PYTHON) -c 'import os, sys; path = sys.argv[1]; \
+			source = open(path).read(); count = source.count(os.environ["TEXT"]); \
+			sys.exit(f"{path}: {count} places of the text, not one") if count != 1 else \
+			open(path, "w").write(source.replace(os.environ["TEXT"], os.environ["REPLACEMENT"]))' \
+			$(IDLE_RTL_OUT)/$$name/$$file || exit 1; \
+		if output=$$($(MAKE) --no-print-directory idle-rtl-case IDLE_RTL_CASE=$$name 2>&1); then \
+			echo "$$name: the idle check passed a gate held open"; exit 1; \
+		elif echo "$$output" | grep -q "^FAIL $$clock: [0-9]* rising edges"; then \
+			echo "$$name: failed as it must: $$(echo "$$output" | grep -m1 "^FAIL $$clock")"; \
+		else echo "$$name: failed, but not at $$clock"; echo "$$output" | tail -5; exit 1; fi; \
+	done
+
+.PHONY: idle-rtl-case
+idle-rtl-case:
+	$(call idle_rtl_run,$(IDLE_RTL_OUT)/$(IDLE_RTL_CASE),$(IDLE_RTL_OUT)/$(IDLE_RTL_CASE))
