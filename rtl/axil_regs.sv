@@ -9,6 +9,7 @@
 module axil_regs (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        gate_reset_n,
   input  logic        scan_en,
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -138,7 +139,7 @@ module axil_regs (
 
     clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      ((write_cell_id && write_strobe[b]) || !reset_n),
+      .enable      ((write_cell_id && write_strobe[b]) || !gate_reset_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -146,7 +147,7 @@ module axil_regs (
     always_ff @(posedge lane_clk or negedge reset_n) begin
       if (!reset_n)
         lane <= '0;
-      else
+      else if (write_cell_id && write_strobe[b])
         lane <= write_data[8*b +: WIDTH];
     end
 
@@ -155,7 +156,7 @@ module axil_regs (
 
   clock_gate u_coeff_gate (
     .clk         (clk),
-    .enable      ((write_coeff && write_strobe[0]) || !reset_n),
+    .enable      ((write_coeff && write_strobe[0]) || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (coeff_clk)
   );
@@ -163,7 +164,7 @@ module axil_regs (
   always_ff @(posedge coeff_clk or negedge reset_n) begin
     if (!reset_n)
       coeff_holding <= COEFF_RESET;
-    else
+    else if (write_coeff && write_strobe[0])
       coeff_holding <= write_data[5:0];
   end
 
@@ -173,7 +174,7 @@ module axil_regs (
 
     clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      ((write_modulation_low && write_strobe[b]) || !reset_n),
+      .enable      ((write_modulation_low && write_strobe[b]) || !gate_reset_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -181,7 +182,7 @@ module axil_regs (
     always_ff @(posedge lane_clk or negedge reset_n) begin
       if (!reset_n)
         lane <= '0;
-      else
+      else if (write_modulation_low && write_strobe[b])
         lane <= write_data[8*b +: 8];
     end
 
@@ -195,7 +196,7 @@ module axil_regs (
 
     clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      ((write_modulation_high && write_strobe[b]) || !reset_n),
+      .enable      ((write_modulation_high && write_strobe[b]) || !gate_reset_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -203,7 +204,7 @@ module axil_regs (
     always_ff @(posedge lane_clk or negedge reset_n) begin
       if (!reset_n)
         lane <= '0;
-      else
+      else if (write_modulation_high && write_strobe[b])
         lane <= write_data[8*b +: WIDTH];
     end
 
@@ -217,7 +218,7 @@ module axil_regs (
 
     clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      ((write_allocation && write_strobe[b]) || !reset_n),
+      .enable      ((write_allocation && write_strobe[b]) || !gate_reset_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -225,7 +226,7 @@ module axil_regs (
     always_ff @(posedge lane_clk or negedge reset_n) begin
       if (!reset_n)
         lane <= '1;
-      else
+      else if (write_allocation && write_strobe[b])
         lane <= write_data[8*b +: WIDTH];
     end
 
@@ -235,7 +236,7 @@ module axil_regs (
   // committed set
   clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (commit || !reset_n),
+    .enable      (commit || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (commit_clk)
   );
@@ -246,7 +247,7 @@ module axil_regs (
       coeff <= COEFF_RESET;
       modulation <= '0;
       allocation <= '1;
-    end else begin
+    end else if (commit) begin
       cell_id <= cell_id_holding;
       coeff <= coeff_holding;
       modulation <= {modulation_high, modulation_low};
@@ -257,7 +258,7 @@ module axil_regs (
   // BREAK itself is kept in the core domain, which clears it on this pulse.
   clock_gate u_clear_gate (
     .clk         (clk),
-    .enable      (clear_break || break_clear || !reset_n),
+    .enable      (clear_break || break_clear || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (clear_clk)
   );
@@ -265,7 +266,7 @@ module axil_regs (
   always_ff @(posedge clear_clk or negedge reset_n) begin
     if (!reset_n)
       break_clear <= 1'b0;
-    else
+    else if (clear_break || break_clear)
       break_clear <= clear_break;
   end
 

@@ -12,6 +12,7 @@ module axis_input (
   input  logic        clk,
   input  logic        port_clk,
   input  logic        reset_n,
+  input  logic        gate_reset_n,
   input  logic        scan_en,
 
   // stream
@@ -204,7 +205,7 @@ module axis_input (
   // root, next to the port buffer.
   clock_gate u_settings_gate (
     .clk         (port_clk),
-    .enable      (port_start || !reset_n),
+    .enable      (port_start || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );
@@ -218,7 +219,7 @@ module axis_input (
       pending_allocation <= '0;
       earlier_modulation <= '0;
       earlier_allocation <= '0;
-    end else begin
+    end else if (port_start) begin
       front_cell_id <= committed_cell_id;
       front_v_shift <= 3'(committed_cell_id % 9'd6);
       front_coeff <= committed_coeff;
@@ -285,7 +286,7 @@ module axis_input (
   // sequence state, loaded as a beat leaves the port buffer
   clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (fire || !reset_n),
+    .enable      (fire || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
@@ -308,7 +309,7 @@ module axis_input (
       next_grid <= '0;
       current_set <= 1'b0;
       next_set <= 1'b0;
-    end else begin
+    end else if (fire) begin
       read_pointer <= ~read_pointer;
       if (take) begin
         synced <= 1'b1;

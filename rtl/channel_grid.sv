@@ -6,6 +6,7 @@ module channel_grid (
   input  logic               clk,
   input  logic               macro_clk,
   input  logic               reset_n,
+  input  logic               gate_reset_n,
   input  logic               scan_en,
 
   // smoother writes
@@ -238,7 +239,7 @@ module channel_grid (
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((reference_start && reference_grid_slot == g) || !reset_n),
+      .enable      ((reference_start && reference_grid_slot == g) || !gate_reset_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -248,7 +249,7 @@ module channel_grid (
         offset_0 <= '0;
         offset_1 <= '0;
         v_mod3 <= '0;
-      end else begin
+      end else if (reference_start && reference_grid_slot == g) begin
         offset_0 <= reference_late ? ((reference_v_shift >= 3'd3) ? reference_v_shift - 3'd3 : reference_v_shift + 3'd3)
                                    : reference_v_shift;
         offset_1 <= reference_late ? reference_v_shift

@@ -11,6 +11,7 @@ module release_sequencer #(
 ) (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               gate_reset_n,
   input  logic               scan_en,
 
   // decisions
@@ -371,7 +372,7 @@ module release_sequencer #(
 
   clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (start || !reset_n),
+    .enable      (start || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
@@ -385,7 +386,7 @@ module release_sequencer #(
       grid_b <= '0;
       recip_set <= 1'b0;
       count <= '0;
-    end else begin
+    end else if (start) begin
       kind <= queue_type[queue_head];
       first_symbol <= queue_symbol[queue_head];
       first_slot <= queue_slot[queue_head];
@@ -402,7 +403,7 @@ module release_sequencer #(
   // holds until it runs, so one set is enough.
   clock_gate u_next_gate (
     .clk         (clk),
-    .enable      ((release_valid && release_type == CLOSE_4) || !reset_n),
+    .enable      ((release_valid && release_type == CLOSE_4) || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -411,7 +412,7 @@ module release_sequencer #(
     if (!reset_n) begin
       next_modulation <= '0;
       next_allocation <= '0;
-    end else begin
+    end else if (release_valid && release_type == CLOSE_4) begin
       next_modulation <= release_modulation;
       next_allocation <= release_allocation;
     end
@@ -430,7 +431,7 @@ module release_sequencer #(
 
   clock_gate u_active_gate (
     .clk         (clk),
-    .enable      ((start && queue_type[queue_head] == CLOSE_4) || !reset_n),
+    .enable      ((start && queue_type[queue_head] == CLOSE_4) || !gate_reset_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -439,7 +440,7 @@ module release_sequencer #(
     if (!reset_n) begin
       active_modulation <= '0;
       active_allocation <= '0;
-    end else begin
+    end else if (start && queue_type[queue_head] == CLOSE_4) begin
       active_modulation <= next_modulation;
       active_allocation <= next_allocation;
     end
@@ -686,7 +687,7 @@ module release_sequencer #(
       // the words still to fetch and where, loaded at a start or a take
       clock_gate u_fetch_gate (
         .clk         (clk),
-        .enable      (start || fetch_take[p][x] || !reset_n),
+        .enable      (start || fetch_take[p][x] || !gate_reset_n),
         .test_enable (scan_en),
         .gated_clk   (fetch_clk)
       );
@@ -703,7 +704,7 @@ module release_sequencer #(
             fetch_remaining[p][x] <= 8'(50 * symbol_count(queue_type[queue_head]));
           fetch_address[p][x] <= (x == 0) ? 9'(50 * head_grid_a) : 9'(50 * head_grid_b);
           fetch_index[p][x] <= '0;
-        end else begin
+        end else if (fetch_take[p][x]) begin
           fetch_remaining[p][x] <= fetch_remaining[p][x] - 8'd1;
           if (fetch_index[p][x] == 6'd49) begin
             fetch_index[p][x] <= '0;

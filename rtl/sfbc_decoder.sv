@@ -64,6 +64,7 @@ module sfbc_decoder (
 
   logic              core_reset_n;
   logic              core_synced_n;
+  logic              axil_synced_n;
   logic              axil_reset_n;
 
   // region clocks
@@ -239,7 +240,7 @@ module sfbc_decoder (
     .reset_n_in  (axil_rst_n),
     .test_mode   (test_mode),
     .reset_n_out (axil_reset_n),
-    .synced_n    ()
+    .synced_n    (axil_synced_n)
   );
 
   // Region gates near the root. Each enable is the OR of the loads pending in
@@ -301,6 +302,7 @@ module sfbc_decoder (
   axil_regs u_axil_regs (
     .clk            (axil_clk),
     .reset_n        (axil_reset_n),
+    .gate_reset_n   (axil_synced_n),
     .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -333,6 +335,7 @@ module sfbc_decoder (
     .clk                  (front_clk),
     .port_clk             (clk),
     .reset_n              (core_reset_n),
+    .gate_reset_n         (core_synced_n),
     .scan_en              (scan_en),
     .s_axis_tdata         (s_axis_tdata),
     .s_axis_tuser         (s_axis_tuser),
@@ -476,6 +479,7 @@ module sfbc_decoder (
     .clk                 (memory_clk),
     .macro_clk           (clk),
     .reset_n             (core_reset_n),
+    .gate_reset_n        (core_synced_n),
     .scan_en             (scan_en),
     .write_valid         (grid_write_valid),
     .write_port          (grid_write_port),
@@ -546,6 +550,7 @@ module sfbc_decoder (
   ) u_sequencer (
     .clk                  (back_clk),
     .reset_n              (core_reset_n),
+    .gate_reset_n         (core_synced_n),
     .scan_en              (scan_en),
     .release_valid        (release_valid),
     .release_type         (release_type),
