@@ -134,7 +134,8 @@ Release 1.2
 The plan's section on power between symbols was reviewed in the same way
 before design work (R12-1 to R12-5), and the specification's section "Clock
 gating" was then reviewed against the requirements by working the cases
-below through it, edge by edge (G-1 to G-6).
+below through it, edge by edge (G-1 to G-6). G-7 came from the sign-off of
+the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,7 @@ below through it, edge by edge (G-1 to G-6).
    * - R12-2
      - With every region gated, ``rst_n`` alone never reached the input's index state or the sequencer's record of reference symbols where their bank gates opened only on a beat or a release step, so after a reset at symbol 9 the block released symbols 8 to 11 from stale slots. Register-file banks loading on write strobes kept a cell ID committed before ``axil_rst_n``, and the commit flag stayed unknown from power-up.
      - High
-     - The domain's synchronized reset, straight from ``reset_sync``, is ORed into every gate whose registers have a reset, and the minimum reset lengths are derived again edge by edge (specification, section "Resets").
+     - The domain's synchronized reset, from the synchronizer's second stage without the test-mode bypass, is ORed into every gate whose registers have a reset, and the minimum reset lengths are derived again edge by edge (specification, section "Resets").
      - Further testbench, each reset alone and both together after a long wait and from a busy state, with a beat and a register access in the first cycle after each; ``make xcheck``
    * - R12-3
      - The BIST select behind a gate opened only by the registered BIST enable keeps its power-up value, so a macro stays on the BIST side and functional writes are lost, and at BIST exit it loads the old enable on the last open edge and stays 1.
@@ -188,8 +189,8 @@ below through it, edge by edge (G-1 to G-6).
    * - G-4
      - The reset term opens every gate whose registers have a reset for as long as the reset is held, so a block parked in reset draws more than release 1.1 in the same state. Only the time interpolator's valid line, the wrappers' read flags and the BIST registers, which have no reset, need edges in reset.
      - Low
-     - The plan's rule stands, so that every reset reaches every register at the same edges as in release 1.1. The power of a block held in reset is stated in the integration notes.
-     - Locked ``reset_core``, ``reset_axil``, ``reset_both``; the power held in reset is not measured
+     - The plan's rule stands. A copy of the RTL without the reset term on the bank and register-file gates, whose registers all have asynchronous resets, failed the locked ``registers`` run: in the testbench's simulator the synchronizer starts low, so those registers never saw a reset event or an edge and read 0 for the coefficient's reset value 16. The power of a block held in reset is stated in the integration notes.
+     - Locked ``registers``, ``reset_core``, ``reset_axil``, ``reset_both``; the power held in reset is not measured
    * - G-5
      - No document gave the drain before the idle window, so the idle script could fail a correct design or hide a term that closes late.
      - Low
@@ -200,6 +201,11 @@ below through it, edge by edge (G-1 to G-6).
      - Low
      - The specification lists the modules that take both the free clock and their region's clock, and which registers use each.
      - Further testbench, first beat after 2,000 idle cycles
+   * - G-7
+     - The first layout of release 1.2 (run 15) failed the sign-off's crossing check. The bank gates took the reset term after the test-mode bypass, and the check followed ``rst_n`` through the bypass into 88 clock-gate latches (no flip-flop) and on to 709 registers behind them, as crossings with no entry.
+     - High
+     - Every gate takes the reset term from the synchronizer's second stage, without the bypass, which passed the check. In test mode the registers then leave reset from the port while a gate stays open for two more edges, which changed the holding registers in the locked ``reset_both`` run (every register read 1 after the reset), so every register behind a gate with a reset term also loads only on its own condition.
+     - Sign-off ``crossings`` of run 16, locked ``reset_both`` (test mode)
 
 Checked and found sound
 -----------------------

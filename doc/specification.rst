@@ -438,11 +438,11 @@ Reset edges with clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every clock gate whose registers have a reset takes the reset of its domain
-into its enable, straight from the second stage of the synchronizer (section
-"Clock gating"). The gates therefore open at the edge after the one at which
-the asynchronous resets act, and stay open until the domain is released. For
-``rst_n`` at its minimum, sampled low at ``clk`` edges −4 to −1 and high from
-edge 0:
+into its enable, straight from the second stage of the synchronizer, without
+the test-mode bypass (section "Clock gating"). The gates therefore open at
+the edge after the one at which the asynchronous resets act, and stay open
+until the domain is released. For ``rst_n`` at its minimum, sampled low at
+``clk`` edges −4 to −1 and high from edge 0:
 
 ====== ====================================================================
 Edge   Core domain
@@ -472,8 +472,14 @@ minimum stays at 4 ``clk`` cycles, which the synchronizer and one whole
 For ``axil_rst_n`` sampled low at ``axil_clk`` edges −2 and −1, the register
 file is in reset after edge −1 and released after edge 1, and its gates are
 open at edges 0 and 1 through their reset term. Every register behind them
-has an asynchronous reset and needs no edge, and the handshake registers sit
-on free leaves. The minimum stays at 2 ``axil_clk`` cycles.
+has an asynchronous reset, and the handshake registers sit on free leaves.
+The minimum stays at 2 ``axil_clk`` cycles.
+
+In test mode the registers take each reset straight from its port, while
+the gates' reset term still comes through the synchronizer, so a gate can
+stay open for two edges after a register reset has ended. Every register
+behind a gate with a reset term therefore also loads only on its own load
+condition, so such an edge leaves it as it is.
 
 Clock gating
 ------------
@@ -729,19 +735,20 @@ macro draws no clock power.
 Reset terms
 ~~~~~~~~~~~
 
-Every gate whose registers have a reset takes its domain's reset, straight
-from the second stage of the synchronizer, into its enable: the three region
-gates, the BIST gate, the input's settings and sequence gates, the grid's
-slot gates, the sequencer's release, decided-set, active-set and fetch
-gates, and every register-file gate (with the register reset). A reset
-therefore reaches every register at the same edges as in release 1.1, and
-the registers without a reset behind the region and BIST gates are loaded
-from reset values while it lasts (section "Resets"). The bank gates of
-registers without a reset keep the enables of release 1.1. The registers
-with a reset are cleared asynchronously and need no edge, so the reset term
-matters only for those without one, but it keeps the gates open for as long
-as a reset is held. A block held in reset therefore draws the clock power of
-the regions, which the integration notes give.
+Every gate whose registers have a reset takes its domain's reset into its
+enable: the three region gates, the BIST gate, the input's settings and
+sequence gates, the grid's slot gates, the sequencer's release,
+decided-set, active-set and fetch gates, and every register-file gate. The
+term is the second stage of the domain's synchronizer, without the
+test-mode bypass, because the sign-off's crossing check follows the
+bypass from the reset port into the gates' latches. The registers with a
+reset take it asynchronously, and in a simulation whose synchronizer
+starts low the reset term also gives them an edge at which they load their
+reset values. The registers without a reset behind the region and BIST
+gates are loaded from reset values while the reset lasts (section
+"Resets"). The bank gates of registers without a reset keep the enables of
+release 1.1. A block held in reset draws the clock power of every region,
+which the integration notes give.
 
 Drain
 ~~~~~
@@ -818,6 +825,14 @@ Top and synchronizers   478
 The unit counts come from a second synthesis that keeps the module
 boundaries (55,241 cells in all, one more than the flat build).
 
+With the clock gating of release 1.2, synthesis at commit 1b0462a counts
+55,540 logic cells, 9,194 registers and 202 clock gates (173 before), with
+905,800 um\ :sup:`2` of standard cells. The register file shrinks from 944
+to 626 cells, because its hold multiplexers give way to gates by byte lane,
+which more than pays for the enables. The region enables are formed at the
+top, which grows from 478 to 582 cells with the synchronizers and the four
+gates.
+
 Freeze
 ------
 
@@ -827,3 +842,6 @@ The outline is a core of 2275.20 x 1425.06 um inside a die of
 synthesized cells at commit d608945), set in ``flow/settings.tcl``. A later
 change of the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded with it.
+
+Release 1.2 changed the RTL for the clock gating of section "Clock gating"
+and froze it again at commit 66a5b4d, with the same outline.
