@@ -288,6 +288,14 @@ module sfbc_decoder_idle_tb;
     $display("idle: %0d beats in, %0d elements out, last element at cycle %0d", Beats, out_count,
              last_element_cycle);
 
+    // With +hold_reset the block waits in reset instead: both resets fall at the
+    // start of the drain and stay low through the window
+    if ($test$plusargs("hold_reset")) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      axil_rst_n = 1'b0;
+    end
+
     // Idle window after the drain, from one rising edge of clk to another, dumped on its own
     repeat (drain_cycles) @(posedge clk);
     window_from = $realtime;
