@@ -233,12 +233,12 @@ axil_clk ``scan_in[8]``     1      264
 
 The first stage of each reset synchronizer (its data comes from the reset
 port, and it feeds one flop) is stitched straight in front of its second
-stage, so no chain ends on it. The 173 clock gates take ``scan_en`` as their
-test enable, so they pass the clock while shifting. ``scan_en`` then reaches
-some 9,360 pins (9,185 flops and 173 clock gates in run 10) and is buffered
-into a tree within the kit's fanout limit of 8 (largest fanout 8 over 14
-levels in run 10). The RTL ties ``scan_out`` low; stitching replaces each tie
-cell by the chain's last flop.
+stage, so no chain ends on it. The clock gates take ``scan_en`` as their test
+enable, so they pass the clock while shifting. ``scan_en`` then reaches some
+9,390 pins (9,187 flops and 202 clock gates in run 17; 9,185 and 173 in run
+10) and is buffered into a tree within the kit's fanout limit of 8 (largest
+fanout 8 over 14 levels in the CI run of commit ba4a02d). The RTL ties
+``scan_out`` low; stitching replaces each tie cell by the chain's last flop.
 
 Clocks
 ------
@@ -251,7 +251,14 @@ after placement, to the following plan:
 - Leaves of at most 8 sinks, since the kit's Liberty limits every net,
   clock nets included, to a fanout of 8. ``clk`` reaches 8,921 flops, 173
   clock gates and 7 macros in run 10 (five buffer levels at least, 9 to 11
-  in that run), ``axil_clk`` 264 flops (three levels).
+  in that run), ``axil_clk`` 264 flops (three levels). The trees are built
+  from buffers alone, so that every net of a path carries the clock's own
+  polarity and an SRAM can hang on any of them.
+- From release 1.2 there are two levels of gates (specification, section
+  "Clock gating"). The three region gates and the BIST gate sit near the
+  root of ``clk``, the bank gates below them. While the block waits, only
+  the part of the tree above the region gates runs: the way to the gates, the
+  leaves of the port registers and the SRAM clocks.
 - Both trees end at the same insertion delay. The shorter ``axil_clk`` tree
   gets the difference as delay at its root, so that the register-clock paths
   between the two domains see no more skew than a path inside one domain.
@@ -264,7 +271,16 @@ after placement, to the following plan:
   afterwards, on the first ungated net above the leaf of the registers that
   capture their read data. Each SRAM is then clocked ahead of those
   registers, never after them, which the 6.6 ns read needs. The capture
-  registers sit behind a clock gate, and the SRAM must not.
+  registers sit behind a clock gate, and the SRAM must not. From release
+  1.2 that net lies above the memory side's region gate, near the root, so
+  each SRAM clock pin gets a buffer of its own beside it and the long way
+  there is buffered like any long clock wire. Without them the farthest
+  pins saw 0.75 ns of slew at the slow corner.
+- The port registers of ``clk`` sit on free leaves, while most registers lie
+  behind one or two gates, which the builder balances only coarsely. A free
+  leaf whose port registers come more than a quarter of the port window
+  ahead of the mean arrival at the slow corner gets a buffer after its
+  driver, one pass at a time.
 
 Hold into the SRAMs is long at the slow corner: 1.02 ns on A_DIN and A_BM of
 the 512x64, 0.88 ns on the 512x32, 0.94 ns on A_ADDR and 0.5 ns on the
@@ -388,7 +404,11 @@ run 10), since the nets between are full or lie behind the capture clock
 gate, so they are clocked 0.5 to 0.7 ns early at the slow corner. That leaves
 the read path its time and the SRAM inputs most of their hold, and costs the
 address and data paths into the SRAMs as much of their setup, of which they
-have several nanoseconds.
+have several nanoseconds. From release 1.2 the SRAMs hang above both gate
+levels, eight or nine levels above the leaves of their capture registers,
+each behind a buffer of its own, and are clocked 1.3 to 1.6 ns ahead of them
+at the slow corner (run 17). The paths into them keep over a nanosecond of
+setup.
 
 The window for the port registers is 0.5 ns for ``clk`` and 0.52 ns for
 ``axil_clk`` (3 % of the period or 500 ps, the block having macros). The stage
@@ -404,7 +424,7 @@ Step (run 10)                     Cells
 After the tree (placement RC)     171: 4 during setup repair, then 129 delay
                                   cells and 38 buffers
 On the global routes              48
-ECO on the extracted routes       none needed
+Repair on the extracted routes    none needed
 ================================= ============================================
 
 That is 219 cells, well below the 700 to 1,400 planned under DR-8, because
@@ -461,19 +481,31 @@ scaled by 1.12 (slow) and 0.88 (fast) as the sign-off does. The sign-off's
 timing of the same layout gives +0.519 ns of setup slack at the slow corner
 and +0.063 ns of hold slack at the fast corner.
 
-ECO
----
+Repair and setup margin after routing
+-------------------------------------
 
 ``flow/eco.tcl`` reads the routed database with its extracted parasitics and
-repairs what is left: setup, slew, load and fanout, and hold below 30 ps. Cells
-that the repair did not change stay locked while the rows are legalized, the
-nets of new, resized or moved cells lose their wires and are routed again, and
-the rows are filled. With nothing to repair it writes the routed design on
-unchanged, as in run 10, where it found +0.434 ns of setup, +0.083 ns of hold
-and no slew, load or fanout miss. In a trial that is not in the run table,
-with the SRAMs clocked only 0.15 ns early, it added 84 hold cells at the SRAM
-inputs, where the detailed routes had taken the fast corner's hold to
-+0.002 ns.
+repairs what is left: setup, slew, load and fanout, and hold below 70 ps
+(the sign-off's timer reads about 20 ps less hold than the flow's on the
+SRAM and port inputs). Cells that the repair did not change stay locked
+while the rows are legalized, and the nets of new, resized or moved cells
+lose their wires and are routed again. With nothing to repair it writes the
+routed design on unchanged, as in run 10 and in run 17, where it found
++0.874 ns of setup, +0.080 ns of hold and no slew, load or fanout miss. In a
+trial that is not in the run table, with the SRAMs clocked only 0.15 ns
+early, it added 84 hold cells at the SRAM inputs, where the detailed routes
+had taken the fast corner's hold to +0.002 ns.
+
+``flow/setup_margin.tcl`` then gains setup margin for the fill's capacitance,
+by the rules that release 1.1 applied as an ECO (run record "Run 13: release
+1.1"). In each of two rounds it reads the setup paths within 0.5 ns of the
+worst at the slow corner, with the routed parasitics and with every
+capacitance 25 % higher, rebuilds the repair's buffer trees of eight loads
+or more as sized trees by location, sizes cells by their load where the
+slack gains, and buffers long wires. Each round places the changed cells
+with the others locked, routes their nets again and extracts. In run 17 it
+took the slow setup from +0.874 to +1.112 ns, and from +0.212 to +0.609 ns
+with the margin.
 
 Hand-off views
 --------------
@@ -538,40 +570,37 @@ DRC rules did run on the filled GDS of run 10 (run record "Run 10: release
 1.0", section "Sign-off"). The extra rules passed, and density passed on every
 layer but TopMetal2, which the chip fills.
 
-Release 1.1: decoupling and spare cells
----------------------------------------
+Decoupling and spare cells
+--------------------------
 
-Release 1.1 is an ECO on the routed layout of release 1.0 (``eco/eco1.tcl``),
-so the outline, macros, pins, power grid, scan chains and clock trees above
-stay exactly as they are. The ECO changes the timing of the worst paths by
-rule (run record "Run 13: release 1.1"), and it uses the free sites for two
-things that release 1.0 left out.
+Release 1.1 added decoupling and spare cells as an ECO on the routed layout
+of release 1.0. From release 1.2 they are stages of the flow after the
+setup-margin rounds (``flow/spares_decap.tcl``), before the last routing
+pass (``flow/final_route.tcl``).
 
 Decoupling
 ~~~~~~~~~~
 
-Release 1.0 filled every free site with fill cells. The ECO removes them and
-fills the rows again with the kit's decoupling cells, ``sg13g2_decap_8``
-first and then ``sg13g2_decap_4``, before it routes. Only the gaps of one to
-three sites that neither fits are closed with ``sg13g2_fill_2`` and
-``sg13g2_fill_1``. The decoupling cells carry much more Metal1 than fill
-cells, so they go in before the ECO's last routing pass: the router then sees
-them and moves any wire of release 1.0 that comes too close. That pass ended
-with no violation, and the sign-off's DRC of run 13 found none.
+Every free site gets the kit's decoupling cells, ``sg13g2_decap_8`` first
+and then ``sg13g2_decap_4``. Only the gaps of one to three sites that
+neither fits are closed with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. The
+decoupling cells carry much more Metal1 than fill cells, so they go in
+before the last routing pass: the router then sees them and moves any wire
+that comes too close.
 
 =============================== ==========================
-Item                            Run 13
+Item                            Run 17
 =============================== ==========================
-``sg13g2_decap_8``              67,937
-``sg13g2_decap_4``              8,685
-Area                            925,887 um2
-Leakage, typical corner         57.2 uW
+``sg13g2_decap_8``              67,251
+``sg13g2_decap_4``              8,743
+Area                            917,595 um2
+Leakage, typical corner         56.7 uW
 =============================== ==========================
 
 The leakage is the Liberty figure of the typical corner, at which the
-sign-off takes the workload's power, and it is 0.1 % of that power. The
-decoupling cells also raise the Activ density of the core, which release 1.0
-met with little to spare.
+sign-off takes the workload's power, and it is about 0.1 % of that power.
+The decoupling cells also raise the Activ density of the core, which release
+1.0 met with little to spare.
 
 Spare cells
 ~~~~~~~~~~~
@@ -583,8 +612,10 @@ of one. On a square grid of pitch *p*, no point of a square is farther than
 groups are planned for 95 um (*p* = 134 um), since legal placement moves each
 cell by a few um. Every square that holds standard cells gets one group at
 its centre, moved into the box of that square's cells where the centre lies
-over a macro or an empty corner. A cell still beyond the planned reach would
-get a group of its own, and none did.
+over a macro or an empty corner. A cell still beyond the planned reach gets
+a group of its own, and after legal placement so does a cell beyond 100 um
+(one such group was added on the first layout of release 1.2, none in run
+16).
 
 Each group holds eight cells, with every input tied and every output open:
 
@@ -602,15 +633,14 @@ The low tie drives seven inputs and the high tie three, within the kit's
 fanout limit of 8. A group covers 67 um2.
 
 =============================== ======================================
-Item                            Run 13
+Item                            Run 17
 =============================== ======================================
-Groups                          150 (1,200 cells)
-Area                            10,070 um2, 0.88 % of the cell area
+Groups                          149 (1,192 cells)
+Area                            10,003 um2, 0.87 % of the cell area
 Farthest standard cell          99 um from the nearest group
 =============================== ======================================
 
 The spare cells are named ``spare_N_*`` (``N`` is the group) and are marked
-dont_touch, so no repair takes them. None of them is a flip-flop. A spare
-flop would need a clock pin on the frozen clock trees of release 1.0 and
-would be a register that the RTL lacks, for the equivalence check to account
-for, so flops were left out and not tried.
+dont_touch, so no repair takes them. None of them is a flip-flop: a spare
+flop would be a register that the RTL lacks, for the equivalence checks to
+account for, so flops were left out and not tried.

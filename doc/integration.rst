@@ -6,22 +6,19 @@ with one supply. This page is for the chip team: what the block needs
 around it and what it gives. The ports and registers are in the interface
 page.
 
-The block is delivered as release 1.1. It is the layout of release 1.0 with
-one ECO (``eco/eco1.tcl``) that gains setup margin on the worst paths and
-adds decoupling and spare cells. The outline, the pins, the clock trees and
-the logic of release 1.0 stay as they were, so a chip built around release
-1.0 takes release 1.1 unchanged. Unless a figure names another run, it comes
-from the release 1.1 run (run 13 in ``runs/``).
+The block is delivered as release 1.2. Its function, ports, outline and pins
+are those of releases 1.0 and 1.1, so a chip built around either takes it
+unchanged, but it is a new layout: release 1.2 stops the clock of every part
+of the block that has no work (section "Idle behaviour"), which changed the
+RTL and so the whole flow. Unless a figure names another run, it comes from
+the release 1.2 run (run 17 in ``runs/``).
 
 Views
 -----
 
-``make handoff`` writes the views of the ECO's layout into
-``build/flow/eco1/final/`` and then reads them back as the chip would
-(``make check-views``). It also compares the abstract and the pin-order file
-with those of release 1.0 (``make compare-abstracts``). A mismatch fails the
-target. ``make LAYOUT=base handoff-views`` writes the views of release 1.0
-into ``build/flow/final/``.
+``make handoff`` writes the views of the layout into ``build/flow/final/``
+and then reads them back as the chip would (``make check-views``). A
+mismatch fails the target.
 
 =========================================== ============================================ ==========================================
 File                                        Made by                                      Read back with
@@ -38,8 +35,8 @@ File                                        Made by                             
                                             that loads that corner alone                 (``flow/check_views_boundary.tcl``)
 ``sfbc_decoder_{slow,typical,fast}.spef``   Extraction of the final layout               Sign-off ``parasitics``
 ``sfbc_decoder.sdc``                        Constraints of mode ``func``                 Sign-off ``sdc``, ``constrained``
-``sfbc_decoder_north_pins.txt``             North pins west to east, as in               North pin check; equal to release 1.0's
-                                            ``flow/north_pin_order.txt``                 (``flow/compare_abstracts.py``)
+``sfbc_decoder_north_pins.txt``             North pins west to east, as in               North pin check
+                                            ``flow/north_pin_order.txt``
 =========================================== ============================================ ==========================================
 
 The abstract must have the die's size, every pin on the edge and layer of
@@ -50,22 +47,12 @@ with the hand-off constraints. The setup and hold slack of every input and
 output must come within 25 ps of the flat timing of the routed layout with
 the same corner's parasitics. That tolerance is half the hold uncertainty,
 so an error of the view can take at most half of the margin that the chip
-keeps for hold. The largest difference was 7 ps (slow corner, input setup of
-``s_axil_araddr[5]``). The netlist must
+keeps for hold. The largest difference was 5 ps in run 17 (slow and typical
+corners, input setup of ``s_axil_araddr[4]``). The netlist must
 link with no unresolved cell or warning, and its nine chains are walked from
 ``scan_in`` to ``scan_out``. Their lengths and clocks must equal the chain
 list that the scan shift simulation reads. ``make test-views`` shows every
 one of these checks failing on a bad input.
-
-Against release 1.0, the abstract must hold the same lines but for what it
-tells of the inside: its obstructions and the antenna figures of the pins,
-which follow the gates and wires behind each pin. Macro, class, size, every
-pin with its direction, use and shapes, and the pin-order file must be equal
-line for line. In run 13 all 3,838 such lines and the 140 north pins were
-equal; 2,677 antenna lines (2,674 in release 1.0) were left out of the
-comparison. ``make test-compare-abstracts`` shows the comparison failing on a
-moved pin, a wider block, a lost pin and two swapped north pins, and passing
-on a change of the inside alone.
 
 Two points matter when the views are used at the top:
 
@@ -119,15 +106,16 @@ per pair), 30 for ``VDD`` and 29 for ``VSS``. The chip joins them from
 TopMetal2 with TopVia2 arrays wherever its own straps cross them. The block
 has one supply, 1.2 V typical, for the cells and the SRAM arrays alike.
 
-The sign-off measured 58.5 mW in the sustained workload at the typical
-corner (58.2 mW in release 1.0), a current of about 49 mA on each rail. Of
-the rise, 0.057 mW is the leakage of the decoupling cells and the rest comes
-from the larger cells of the ECO. The static drop from the TopMetal1 pins
-down to the cells was 0.069 % on VDD (0.83 mV) and 0.056 % on VSS (0.67 mV),
-against 0.038 % and 0.047 % in release 1.0. Of the specification's 3 % per
-rail, the chip's grid down to these pins can therefore take up to 2.93 %.
-The sign-off feeds the block along the whole length of its straps, so the
-chip's straps should cross every block strap.
+The sign-off measured 48.2 mW in the sustained workload at the typical
+corner (58.5 mW in release 1.1), a current of about 40 mA on each rail. Most
+of the fall comes from the SRAM macros, whose strobes now stay low between
+accesses, and the rest from the flip-flops that stopped clocking (section
+"Idle behaviour"). The static drop from the TopMetal1 pins down to the cells
+was 0.061 % on VDD (0.73 mV) and 0.059 % on VSS (0.71 mV), against 0.069 %
+and 0.056 % in release 1.1. Of the specification's 3 % per rail, the chip's
+grid down to these pins can therefore take up to 2.93 %. The sign-off feeds
+the block along the whole length of its straps, so the chip's straps should
+cross every block strap.
 
 The supply currents of that run were held to the kit's current-density
 limits (SG13G2 Process Specification, section "Maximum Current Densities",
@@ -135,30 +123,91 @@ given there for 105 C; no 125 C figure or derating rule is given, so the
 105 C figures are used unchanged). The worst ratio per layer, from
 ``make current-density``:
 
-============ ============ ============ ======= ========== ======= =================================
-Layer        Worst        Width        Density Limit      Ratio   Where
-============ ============ ============ ======= ========== ======= =================================
-Metal1       0.0516 mA    0.44 um rail 0.117   1 mA/um    0.117   VSS rail at (1468.3, 918.5) um
-Via1 to Via4 0.0532 mA    10 cuts      0.0053  0.4 mA/cut 0.013   VDD via stack at (826.2, 1005.5)
-Metal4       0.0391 mA    2.81 um pin  0.014   2 mA/um    0.007   VSS SRAM pin at (783.3, 1322.5)
-Metal5       0.0863 mA    4 um strap   0.022   2 mA/um    0.011   VDD macro strap at (448.2, 1262.5)
-TopVia1      0.0532 mA    4 cuts       0.013   1.4 mA/cut 0.009   VDD via stack at (826.2, 1005.5)
-TopMetal1    not judged   4 um strap                              fed along its length (below)
-============ ============ ============ ======= ========== ======= =================================
+============ ============ ============ ======= =========== ======= =================================
+Layer        Worst        Width        Density Limit       Ratio   Where
+============ ============ ============ ======= =========== ======= =================================
+Metal1       0.0613 mA    0.26 um      0.236   1.385 mA/um 0.170   VDD at (1045.9, 778.7) um
+Via1 to Via4 0.0449 mA    10 cuts      0.0045  0.4 mA/cut  0.011   VDD via stack at (826.2, 967.7)
+Metal4       0.0231 mA    2.81 um pin  0.008   2 mA/um     0.004   VSS SRAM pin at (783.3, 1322.5)
+Metal5       0.0511 mA    4 um strap   0.013   2 mA/um     0.006   VDD macro strap at (448.2, 1262.5)
+TopVia1      0.0449 mA    4 cuts       0.011   1.4 mA/cut  0.008   VDD via stack at (826.2, 967.7)
+TopMetal1    not judged   4 um strap                               fed along its length (below)
+============ ============ ============ ======= =========== ======= =================================
 
 The density column is in mA/um for metal and mA per cut for vias.
 
 TopMetal1 carries no current in that run, because the run feeds each strap
-along its whole length. Estimated by hand, 49 mA per rail over 30 straps fed
-from one end is about 0.41 mA/um on a 4 um strap, 3 % of its limit. Signal
+along its whole length. Estimated by hand, 40 mA per rail over 30 straps fed
+from one end is about 0.33 mA/um on a 4 um strap, 2 % of its limit. Signal
 and clock nets are not covered by this check, and only average current is
 checked, not RMS or peak.
+
+Idle behaviour
+--------------
+
+At the air interface's pace the FFT hands over one symbol of 300 beats every
+71.4 us, and the block needs about 4,800 of the 115,000 cycles of a
+subframe (4.2 %). In between it waits, and from release 1.2 it stops the
+clock of every part that has no work. Three region gates near the root of
+``clk`` (front end, memory side, back end) and one for the BIST registers
+close when nothing in their part is pending, and the bank gates below them
+close on their own enables (specification, section "Clock gating"). While
+the block waits, only the part of the clock trees above those gates runs:
+the way to the gates, the leaves of the 278 port registers, synchronizers
+and BIST select that stay on free clocks, and the SRAM clocks, whose macros
+see no access and draw no clock power.
+
+Nothing is asked of the chip for this. The block wakes on the first stream
+beat or the first register access with no latency of its own:
+``s_axis_tready`` stays high through a wait, the first beat is taken at the
+first edge it is offered, and the first release after a wait starts on the
+same cycle as in release 1.1. With ``m_axis_tready`` high, every region gate
+and the BIST gate are closed from 64 ``clk`` cycles after the later of the
+last accepted beat and the last element of the last release. If the rate
+dematcher holds ``m_axis_tready`` low, the back end stays clocked while an
+element waits at the port.
+
+``make idle-power`` measures it on the final netlist: reset, the settings of
+the workload case written and committed, one subframe and the next symbol 0
+decoded (all 3,600 elements bit-exact), 64 cycles of drain, then a window of
+2,048 ``clk`` cycles with ``s_axis_tvalid`` low, ``m_axis_tready`` high and
+no register access, with both clocks at speed. Power over the window comes
+from its activity, with the routed parasitics at the typical corner. The
+script fails if a region gate or the BIST gate passes an edge in the
+window. Run 17 gave:
+
+=========================================== ======= ==========
+Group, idle window of run 17                Cells   Power
+=========================================== ======= ==========
+Port registers and other free flip-flops    278     0.585 mW
+Free clock tree and first-level gates       127     1.113 mW
+Behind the gates (tree, gates, registers)   10,771  0.007 mW
+Logic, ties, antenna, decoupling and fill   213,620 0.064 mW
+SRAM macros                                 7       0.002 mW
+Total                                               1.771 mW
+=========================================== ======= ==========
+
+=========================================== ============ ============
+Power, typical corner                       Release 1.1  Release 1.2
+=========================================== ============ ============
+Workload (sign-off, sustained stream)       58.50 mW     48.18 mW
+Idle (``make idle-power``)                  6.539 mW     1.771 mW
+Average at the air interface's rate         8.71 mW      3.71 mW
+=========================================== ============ ============
+
+The average is idle + (workload − idle) × 4,804 / 115,000, with the
+workload's 14,413 cycles for three subframes. Run 14 measured release 1.1
+with the same script. A block held in reset keeps
+every gate with a reset term open, so it draws 8.57 mW (the idle script with
+``+hold_reset`` on the layout of run 16, which run 17 rebuilt), more than
+release 1.1 drew while it waited. The power of release 1.1 held in reset was
+not measured.
 
 Fill and density
 ----------------
 
 The block is filled. ``flow/metal_fill.py`` draws fill into the GDS after
-the ECO stage, in the block's top cell, following the kit's filler rules
+the last routing stage, in the block's top cell, following the kit's filler rules
 (layout rules, sections 5.6, 5.9, 5.18 and 5.23): Activ squares with a
 GatPoly bar outside the cell outlines, Metal1 to Metal5 in rectangles of 1
 to 5 um kept 0.8 um from every shape of their layer, and TopMetal1 in
@@ -167,29 +216,30 @@ over the SRAMs too. Nothing is filled inside the SRAM outlines below
 TopMetal1, within 1.5 um of the die edge, or within 2 um of the edge pins.
 The chip's fill must stay out of the block outline below TopMetal2.
 Activ fill fits only in the die margin and the macro halos. In release 1.0
-that left Activ just over its minimum; the decoupling cells of release 1.1
-raise it by 3.5 points. The database holds no fill, so the DEF, the abstract
+that left Activ just over its minimum; the decoupling cells, from release
+1.1 on, raise it by about 3.5 points. The database holds no fill, so the DEF, the abstract
 and the extraction do not see it.
 
-Density over the die after fill (``make drc-density``; the windows are 800 um
-squares), with release 1.0's total for comparison:
+Density over the die after fill in run 17, as the fill stage counts it (the
+windows are 800 um squares), with release 1.1's total for comparison:
 
 ========= ======= ======= ======= ============= ============== ============ ===========
-Layer     Drawn   Fill    Total   Lowest window Highest window Kit's range  Release 1.0
+Layer     Drawn   Fill    Total   Lowest window Highest window Kit's range  Release 1.1
 ========= ======= ======= ======= ============= ============== ============ ===========
-Activ     36.52 % 2.76 %  39.28 % 38.95 %       40.13 %        35 to 55 %   35.81 %
-GatPoly   23.02 % 1.02 %  24.04 % 22.62 %       26.59 %        15 % or more 23.65 %
-Metal1    37.70 % 2.48 %  40.17 % 38.78 %       40.68 %        35 to 60 %   40.02 %
-Metal2    14.69 % 22.87 % 37.55 % 28.96 %       40.72 %        35 to 60 %   37.67 %
-Metal3    17.99 % 19.86 % 37.84 % 28.74 %       39.69 %        35 to 60 %   37.93 %
-Metal4    16.34 % 24.96 % 41.30 % 32.23 %       45.29 %        35 to 60 %   41.36 %
-Metal5    8.73 %  32.34 % 41.07 % 31.11 %       57.60 %        35 to 60 %   40.01 %
+Activ     36.53 % 2.76 %  39.29 % 38.77 %       40.11 %        35 to 55 %   39.28 %
+GatPoly   22.96 % 1.02 %  23.98 % 22.65 %       26.58 %        15 % or more 24.04 %
+Metal1    37.70 % 2.49 %  40.18 % 38.66 %       41.16 %        35 to 60 %   40.17 %
+Metal2    14.74 % 22.51 % 37.25 % 30.46 %       40.03 %        35 to 60 %   37.55 %
+Metal3    18.12 % 19.34 % 37.46 % 29.27 %       39.41 %        35 to 60 %   37.84 %
+Metal4    16.60 % 23.97 % 40.57 % 32.24 %       44.18 %        35 to 60 %   41.30 %
+Metal5    8.79 %  31.78 % 40.57 % 30.68 %       56.89 %        35 to 60 %   41.07 %
 TopMetal1 10.12 % 27.14 % 37.26 % 36.94 %       38.39 %        25 to 70 %   37.26 %
 TopMetal2 0 %     0 %     0 %     0 %           0 %            25 to 70 %   0 %
 ========= ======= ======= ======= ============= ============== ============ ===========
 
-The decoupling cells draw much of Metal1 themselves, so the Metal1 fill fell
-from 11.93 % to 2.48 % of the die.
+The decoupling cells draw much of Metal1 themselves, so the Metal1 fill is
+only 2.49 % of the die (11.93 % in release 1.0, which had no decoupling
+cells).
 
 The kit's density rules pass on every layer but TopMetal2, whose global
 minimum (TM2.c) fails because the block draws nothing there. The chip must
@@ -202,30 +252,31 @@ capacitance of the corner's parasitics raised by 25 %, and with the fill
 extracted as grounded metal. Extraction with the fill drawn raised the wire
 capacitance of 95 % of the nets by up to 22 %, so 25 % is the margin. Fill
 that is not tied to a supply adds less than grounded fill, so both runs err
-on the safe side. Release 1.1 has targets of its own here: slow setup slack
-of at least +0.40 ns with the margin and +0.60 ns with grounded fill, which
-``make LAYOUT=eco1 fill-timing`` enforces.
+on the safe side. From release 1.1 the block has targets here: slow setup
+slack of at least +0.40 ns with the margin and +0.60 ns with grounded fill,
+which ``make fill-timing`` enforces.
 
 =================================== ============== ============== ============== ==============
 Parasitics                          Setup, slow    Hold, slow     Hold, fast     Setup, slow,
-                                                                                 release 1.0
+                                                                                 release 1.1
 =================================== ============== ============== ============== ==============
-Routed, as extracted                +1.240 ns      +0.298 ns      +0.071 ns      +0.434 ns
-Every capacitance +25 %             +0.774 ns      +0.295 ns      +0.074 ns      +0.062 ns
-Fill extracted as grounded metal    +1.147 ns      +0.316 ns      +0.070 ns      +0.347 ns
+Routed, as extracted                +1.102 ns      +0.246 ns      +0.073 ns      +1.240 ns
+Every capacitance +25 %             +0.597 ns      +0.206 ns      +0.080 ns      +0.774 ns
+Fill extracted as grounded metal    +0.998 ns      +0.242 ns      +0.078 ns      +1.147 ns
 =================================== ============== ============== ============== ==============
 
-These are the flow's own timing of mode ``func`` (the sign-off gives +1.319 ns
-setup on the same layout). Grounded fill raised the total wire capacitance
-by 10.0 % (per net median 4.4 %), and took 0.093 ns of setup slack. Shift
-mode keeps over 29 ns of setup slack in every case.
+These are the flow's own timing of mode ``func`` in run 17 (the sign-off gives
++1.181 ns setup on the same layout). Grounded fill raised the total wire
+capacitance by 10.0 % (per net median 4.2 %), and took 0.104 ns of setup
+slack. Shift mode keeps over 29 ns of setup slack in every case.
 
-ECO reserves
-------------
+Reserves for a metal-only change
+--------------------------------
 
-Release 1.1 holds spare cells for a later metal-only change. There are 150
-groups of eight cells over the standard-cell area, so that every standard
-cell is within 100 um of a group (99 um at most in run 13). Each group holds
+The block holds spare cells for a later metal-only change. There are 149
+groups of eight cells over the standard-cell area (1,192 cells, 10,003 um2,
+0.87 % of the cell area), so that every standard cell is within 100 um of a
+group (99 um at most in run 17). Each group holds
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, two
 ``sg13g2_inv_1`` and ``sg13g2_buf_2``, whose inputs hang on the group's own
 ``sg13g2_tielo`` (nand, nor, mux) or ``sg13g2_tiehi`` (inverters, buffer),
@@ -235,14 +286,15 @@ and whose outputs are open. The cells are named ``spare_N_nand2``,
 ``spare_N_lo`` and ``spare_N_hi``. To use a spare gate, its input pins are
 cut from the tie net and wired to the new signals, and its output pin is
 wired to its load, in the metal and via layers alone. There are no spare
-flip-flops. The floorplan page, section "Release 1.1: decoupling and spare
-cells", derives the pitch.
+flip-flops. The floorplan page, section "Decoupling and spare cells",
+derives the pitch.
 
-Every free site holds a decoupling cell (67,937 ``sg13g2_decap_8`` and 8,685
-``sg13g2_decap_4``, 925,887 um2), except for gaps of one to three sites,
-which hold fill cells. They are part of the layout and of the netlist that
-is handed over, and LVS compares them. A metal-only change can take a
-decoupling cell's site only with a base-layer change.
+Every free site holds a decoupling cell (67,251 ``sg13g2_decap_8`` and 8,743
+``sg13g2_decap_4``, 917,595 um2, 56.7 uW of leakage at the typical corner),
+except for gaps of one to three sites, which hold fill cells. They are part
+of the layout and of the netlist that is handed over, and LVS compares
+them. A metal-only change can take a decoupling cell's site only with a
+base-layer change.
 
 Clocks and resets
 -----------------
@@ -257,8 +309,8 @@ at the registers:
 =============================== ============ ============ ============
 Mean clock arrival              slow         typical      fast
 =============================== ============ ============ ============
-``clk``                         1.917 ns     1.207 ns     0.801 ns
-``axil_clk``                    2.062 ns     1.294 ns     0.884 ns
+``clk``                         2.483 ns     1.546 ns     1.014 ns
+``axil_clk``                    2.587 ns     1.616 ns     1.092 ns
 =============================== ============ ============ ============
 
 The Liberty views carry these delays in their arcs, so the chip's clock
@@ -344,6 +396,10 @@ What was not run or rests on an estimate
   ATPG was run.
 - Current density is checked on the supply grid only, as average current,
   with the process specification's 105 C limits.
-- The ECO's changes were chosen with the flow's own timing. The sign-off's
-  timing of the result is in the run record of release 1.1.
+- The setup-margin stage chooses its changes with the flow's own timing.
+  The sign-off's timing of the result is in the run record of release 1.2.
+- The idle and workload power come from simulations without cell delays, so
+  glitches are left out. The idle power is one window after one subframe of
+  the workload case; other settings or a wait in reset change it (section
+  "Idle behaviour").
 - There are no spare flip-flops, and none were tried.

@@ -40,58 +40,58 @@ Cases
 A case is described by ``tests/cases/specs/NAME.json`` and written to
 ``tests/cases/NAME/``.
 
-=============== ====== ======== ======== =====================================================
-Case            Beats  Elements Settings Contents
-=============== ====== ======== ======== =====================================================
-workload        12,900 10,800   4        Three whole subframes from symbol 0 and one more
-                                         symbol 0, every block allocated, all modulations
-                                         mixed per block, settings changed every subframe
-                                         (v\ :sub:`shift` 0, 1, 2), noise different per
-                                         reference symbol
-backpressure    8,700  7,200    3        Two subframes across the end of the radio frame
-                                         and a trailing symbol 0, for random output stalls
-settings        12,900 5,904    4        v\ :sub:`shift` 3, 4, 5: partial allocation with an
-                                         allocated block at code 3 and coefficient 63, then
-                                         no allocation, then coefficient 0
-fullscale       8,700  7,200    3        Samples reaching −2048 and 2047 without noise.
-                                         Innovations reach the 12-bit limit in the first
-                                         subframe and reciprocals reach 65535 in the second
-breaks          12,820 6,900    7        Start in mid-subframe, a skipped beat, a jump to
-                                         symbol 0 in mid-symbol, subcarrier 300, a repeated
-                                         beat just after reference symbol 4, a skipped beat
-                                         inside reference symbol 4, symbol 140
-reset_tail      5,550  3,600    2        Starts at symbol 10 of a subframe, subcarrier 150,
-                                         then one subframe and a trailing symbol 0
-commit_edge     12,900 8,064    4        Three subframes and a trailing symbol 0 with every
-                                         setting different in every subframe
-held_release    7,301  5,712    3        A subframe, then symbols 0 to 4 of the next, a
-                                         repeated beat right after symbol 4 and 100
-                                         discarded beats, then symbols 0 to 4 of the
-                                         subframe after with another cell ID, another
-                                         modulation in every block and 23 blocks allocated
-direct_start    7,200  5,712    3        A subframe, then symbols 0 to 4 of the next with the
-                                         last pilot of symbol 4 at subcarrier 299, and right
-                                         after its last beat symbol 0 of the subframe after,
-                                         with other settings in every block
-cut_reference   9,607  3,548    7        A symbol 0 cut after one beat, symbols 0 to 4 with
-                                         the last pilot at subcarrier 299, symbols 0 to 4
-                                         with symbol 4 cut after one, two and three beats,
-                                         each followed at once by symbol 0 of the next
-                                         subframe, then a subframe and a trailing symbol 0
-sweep_set       1,500  924      1        Symbols 0 to 4 of one subframe with cell ID 137,
-                                         coefficient 40, random modulation and 21 blocks
-                                         allocated
-sweep_reset     1,500  1,100    1        The beats of sweep_set decoded with the registers'
-                                         reset values
-resume_after_   2,700  1,100    2        Symbols 10 to 13 of a subframe, then symbols 0 to 4
-reset                                    of the next, sent after a core reset in the wait
-                                         after symbol 9: only the release of symbols 1 to 4
-                                         comes out
-register_reset  5,700  4,700    2        A subframe with its own settings, then symbols 0 to
-                                         4 of the next with the registers' reset values; the
-                                         beats from the second symbol 0 on also stand alone
-                                         as the stream after both resets (1,100 elements)
-=============== ====== ======== ======== =====================================================
+================== ====== ======== ======== =====================================================
+Case               Beats  Elements Settings Contents
+================== ====== ======== ======== =====================================================
+workload           12,900 10,800   4        Three whole subframes from symbol 0 and one more
+                                            symbol 0, every block allocated, all modulations
+                                            mixed per block, settings changed every subframe
+                                            (v\ :sub:`shift` 0, 1, 2), noise different per
+                                            reference symbol
+backpressure       8,700  7,200    3        Two subframes across the end of the radio frame
+                                            and a trailing symbol 0, for random output stalls
+settings           12,900 5,904    4        v\ :sub:`shift` 3, 4, 5: partial allocation with an
+                                            allocated block at code 3 and coefficient 63, then
+                                            no allocation, then coefficient 0
+fullscale          8,700  7,200    3        Samples reaching −2048 and 2047 without noise.
+                                            Innovations reach the 12-bit limit in the first
+                                            subframe and reciprocals reach 65535 in the second
+breaks             12,820 6,900    7        Start in mid-subframe, a skipped beat, a jump to
+                                            symbol 0 in mid-symbol, subcarrier 300, a repeated
+                                            beat just after reference symbol 4, a skipped beat
+                                            inside reference symbol 4, symbol 140
+reset_tail         5,550  3,600    2        Starts at symbol 10 of a subframe, subcarrier 150,
+                                            then one subframe and a trailing symbol 0
+commit_edge        12,900 8,064    4        Three subframes and a trailing symbol 0 with every
+                                            setting different in every subframe
+held_release       7,301  5,712    3        A subframe, then symbols 0 to 4 of the next, a
+                                            repeated beat right after symbol 4 and 100
+                                            discarded beats, then symbols 0 to 4 of the
+                                            subframe after with another cell ID, another
+                                            modulation in every block and 23 blocks allocated
+direct_start       7,200  5,712    3        A subframe, then symbols 0 to 4 of the next with the
+                                            last pilot of symbol 4 at subcarrier 299, and right
+                                            after its last beat symbol 0 of the subframe after,
+                                            with other settings in every block
+cut_reference      9,607  3,548    7        A symbol 0 cut after one beat, symbols 0 to 4 with
+                                            the last pilot at subcarrier 299, symbols 0 to 4
+                                            with symbol 4 cut after one, two and three beats,
+                                            each followed at once by symbol 0 of the next
+                                            subframe, then a subframe and a trailing symbol 0
+sweep_set          1,500  924      1        Symbols 0 to 4 of one subframe with cell ID 137,
+                                            coefficient 40, random modulation and 21 blocks
+                                            allocated
+sweep_reset        1,500  1,100    1        The beats of sweep_set decoded with the registers'
+                                            reset values
+resume_after_reset 2,700  1,100    2        Symbols 10 to 13 of a subframe, then symbols 0 to 4
+                                            of the next, sent after a core reset in the wait
+                                            after symbol 9. Only the release of symbols 1 to 4
+                                            comes out
+register_reset     5,700  4,700    2        A subframe with its own settings, then symbols 0 to
+                                            4 of the next with the registers' reset values. The
+                                            beats from the second symbol 0 on also stand alone
+                                            as the stream after both resets (1,100 elements)
+================== ====== ======== ======== =====================================================
 
 The signal and noise levels of the ordinary cases are chosen so that LLRs
 spread over the whole range. In the workload 2.9% of the LLRs are saturated

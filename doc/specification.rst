@@ -825,13 +825,11 @@ Top and synchronizers   478
 The unit counts come from a second synthesis that keeps the module
 boundaries (55,241 cells in all, one more than the flat build).
 
-With the clock gating of release 1.2, synthesis at commit 1b0462a counts
-55,540 logic cells, 9,194 registers and 202 clock gates (173 before), with
-905,800 um\ :sup:`2` of standard cells. The register file shrinks from 944
-to 626 cells, because its hold multiplexers give way to gates by byte lane,
-which more than pays for the enables. The region enables are formed at the
-top, which grows from 478 to 582 cells with the synchronizers and the four
-gates.
+With the clock gating of release 1.2, synthesis at commit ba4a02d (run 17)
+counts 56,548 logic cells, 9,194 registers and 202 clock gates (173 before),
+with 914,913 um\ :sup:`2` of standard cells. The region enables, the gates
+and the load conditions that the registers behind a reset term keep (section
+"Resets") add about 700 cells to release 1.1's 55,813.
 
 Freeze
 ------
@@ -844,4 +842,4 @@ change of the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded with it.
 
 Release 1.2 changed the RTL for the clock gating of section "Clock gating"
-and froze it again at commit 66a5b4d, with the same outline.
+and froze it again at commit 9e1e1bf, with the same outline.

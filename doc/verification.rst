@@ -444,6 +444,12 @@ Unaligned write ignored                                          ``registers``  
 Write data held from an earlier cycle not used                   ``registers``    register port model, read value
 BIST read with select 7 returning bank 2                         ``bist``         BIST sweep, select 7 read
 BIST word 300 written inverted                                   ``bist``         BIST sweep, read-back
+Bank and register-file gates without the reset term (1.2)        ``registers``    register read: ``COEFF`` 0, not 16
+Registers behind reset-term gates loading on every open edge     ``reset_both``   register read after the test-mode
+(1.2)                                                                             reset: every register 1
+Every clock gate missing its first edge after 1,900 closed      ``pace`` and     element compare
+edges (1.2)                                                      every further
+                                                                 run
 =============================================================== ================ ===============================
 
 The two faults of the reset sweep were run in copies of the design in the
@@ -468,6 +474,15 @@ ended, for both holds.
 
 The BIST read latency one cycle short and ``s_axis_tready`` withdrawn
 without a beat were caught the same way on a stand-in for the design.
+
+The faults marked 1.2 belong to the clock gating of release 1.2. The first
+two are versions of the RTL that were run before the present one (design
+review, G-4 and G-7). The own checks of release 1.2 fail on their own bad
+inputs: the idle power check on a netlist with the front end's region
+enable tied high (``make test-idle-power``), the idle window on the RTL on
+two copies that each hold a region gate open (``make test-idle-rtl``), and
+the four-state check on a BIST select that keeps its power-up value
+(section "Four-state check").
 
 Mutants
 -------
@@ -508,6 +523,36 @@ ports, for the reasons below.
 Copies of the design with the first two changes gave the same port values in
 every cycle of all twelve runs. The copy with the third gave the same
 elements in every run and only moved the release starts.
+
+Release 1.2
+~~~~~~~~~~~
+
+With the clock gating of release 1.2 the check draws from the new enables
+too, and the further testbench (section "Air interface's pace") counts
+beside the locked one. In the CI run of commit 2d25509, 27 of the 30 mutants
+drawn over all modules and 17 of the 20 drawn in control logic were caught.
+The survivors:
+
+- ``setup_stage != '0`` stuck at 1 in the CRS generator's activity term, and
+  ``phase != 4'd0`` inverted in the pair interpolator's activity term. Both
+  keep a region gate open where no register of the region loads, which no
+  output shows. ``make test-idle-rtl`` (in CI) runs the idle window on a
+  copy of the RTL with each of them and fails at the region clock that they
+  hold open (``front_clk``, ``back_clk``), while the RTL passes.
+- The weight gate of a smoother recursion opened in every cycle
+  (``u_weight_gate.enable`` stuck at 1). It is the same weight register as
+  release 1.1's first survivor above, now loaded through its gate, and it
+  holds the walk's coefficient either way. Its gate lies below the front
+  end's gate, so it costs nothing while the block waits, and no check sees
+  the power it costs while the block works.
+- ``write_strobe[0]`` stuck at 1 in the coefficient register's own load
+  condition. That condition repeats the enable of the register's gate, which
+  keeps the real strobe, so the register still loads only on a write with
+  the strobe set. The two differ only at an edge that the gate passes for
+  its reset term, in the two edges after a register reset in test mode, and
+  no write can complete that early.
+- ``pair_phase`` and ``noise_block == 5'd24``, the second and third survivors
+  of release 1.1 above.
 
 Four-state check
 ----------------
