@@ -26,6 +26,9 @@ P     Placement, ideal clocks      +1.195 ns 0     n/a       n/a      n/a   907,
 12    ECO, FAIL (record only)      +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  below
 13    Sign-off, PASS, release 1.1  +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  ``release_1_1.rst``
 14    Idle power of release 1.1    n/a       n/a   n/a       n/a      n/a   1,154,710 um2  below
+15    Sign-off, FAIL (1.2 trial)   +1.239 ns 0     +0.079 ns 0        0     1,168,700 um2  below
+16    Sign-off PASS, check miss    +1.181 ns 0     +0.072 ns 0        0     1,163,729 um2  below
+17    Sign-off, PASS, release 1.2  +1.181 ns 0     +0.072 ns 0        0     1,163,729 um2  ``release_1_2.rst``
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -156,12 +159,9 @@ Run 13 is the release 1.1 run, a clean ``make signoff`` with ``--record`` at
 commit b539306, recorded in ``release_1_1.rst``. Its figures are the
 ``sfbc_decoder_eco1`` rows of ``signoff.csv``.
 
-``layout.png`` shows the floorplan of the routed layout of release 1.1
-(``make LAYOUT=eco1 floorplan-picture`` on run 12's DEF, which run 13
-rebuilt byte for byte): macros and their
-halos, the TopMetal1 and Metal5 straps and the pins, with the placed cells
-dimmed and the signal routes hidden. ``make floorplan-picture`` draws it
-with ``flow/floorplan_image.tcl`` at six times 520 pixels and shrinks it.
+The floorplan picture of release 1.1 was drawn from run 12's DEF, which run
+13 rebuilt byte for byte. ``make floorplan-picture`` draws it with
+``flow/floorplan_image.tcl`` at six times 520 pixels and shrinks it.
 
 Run 14 measures the idle power of release 1.1, the reference of the idle
 target of release 1.2 (at most 40 % of this figure). ``make LAYOUT=eco1
@@ -204,3 +204,56 @@ failed as it must::
 
     FAIL gate u_input.u_settings_gate: 2048 rising edges passed in the idle window
 
+Run 15 is the first sign-off of release 1.2: ``signoff run`` on a full build
+of the clock-gated RTL (commit 66a5b4d) with the flow that makes the release
+1.1 ECO's rules regular stages (commit 1b984bb), 8 threads. 27 checks
+passed, among them ``gatesim``, ``rtl``, ``mutants``, ``power`` (48.48 mW)
+and ``goals``, and three failed::
+
+    FAIL  crossings    2 of 4 items passed, 106 s
+            fail unlisted/func: 709 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_smoother.recip_done_set (clk). ...
+            fail synchroniser/rst_n: rst_n reaches u_grid.g_slot[0].u_slot_gate.u_cell.GATE, which is no flip-flop, ... and 85 more
+    FAIL  electrical   13 of 19 items passed, 263 s
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst u_buffer.g_bank[1].u_bank.u_macro/A_CLK 0.7524 ns (at most 0.5952), ...
+    FAIL  record       14 of 17 items passed, 0 s
+
+The bank gates took their reset term after the synchronizer's test-mode
+bypass, and the crossing check followed ``rst_n`` through it (design review,
+G-7). All seven SRAM clock pins hung on one net near the root, above the new
+region gates, and the farthest saw 0.75 ns of slew. The record still held
+release 1.0's figures. Commit 9e1e1bf takes the reset term from the second
+stage (the crossing check then passed on a trial layout), and commit 1b0462a
+gives each SRAM clock pin a buffer of its own (the electrical check then
+passed on a trial layout). The idle power of that layout was 1.647 mW.
+
+Run 16 is ``make signoff`` with ``--record`` in a fresh clone of commit
+2d25509, beside the locked limits, on 8 threads. The sign-off command gave
+SIGNOFF PASS (29 passed; setup +1.181 ns, hold +0.072 ns, 48.18 mW), and
+``--release`` was started beside the own checks. Every own check passed on
+the views, and the idle power was 1.771 mW with every gate closed, but one
+own check passed its bad input::
+
+    recursion slack: failed as it must: recursion slack: 8 of 8 loops failed
+    clock figures: passed a bad input
+
+That bad input delays one SRAM's clock by two delay cells, about 1 ns, which
+put the SRAM after its capture registers in release 1.1. The SRAMs of release
+1.2 hang above both gate levels and are clocked about 1.4 ns ahead of their
+capture registers, so two cells left it early. With six cells on the same
+views the check failed as it must (the SRAM 2.0 ns after the mean at the slow
+corner), and commit ba4a02d makes that the bad input. Run 16 was stopped
+during the fill timing, before the density rules and with the extra rules
+and ``--release`` unfinished, so that the release could be run on the head
+again (run 17).
+
+
+Run 17 is the release 1.2 run, a clean ``make signoff`` with ``--record`` at
+commit ba4a02d, recorded in ``release_1_2.rst``. Its layout and every
+sign-off figure equal run 16's, and every own check passed and failed on
+its bad inputs. Its figures are the ``sfbc_decoder`` rows of
+``signoff.csv``; the ``sfbc_decoder_eco1`` rows are release 1.1's.
+
+``layout.png`` shows the floorplan of the routed layout of release 1.2
+(drawn by the commands of ``make floorplan-picture`` from run 17's DEF): macros
+and their halos, the TopMetal1 and Metal5 straps and the pins, with the
+placed cells dimmed and the signal routes hidden.

@@ -2,18 +2,18 @@ name,figure,value
 sfbc_decoder,bench_cycles,14413
 sfbc_decoder,bench_elements_per_kcycle,1000
 sfbc_decoder,bench_input_stall_cycles,0
-sfbc_decoder,cell_area_um2,1.13935e+06
+sfbc_decoder,cell_area_um2,1.16373e+06
 sfbc_decoder,core_area_um2,3.2423e+06
 sfbc_decoder,die_area_um2,3.32308e+06
 sfbc_decoder,excepted_endpoints,0
 sfbc_decoder,exceptions,4
-sfbc_decoder,hold_slack_ns,0.062559
+sfbc_decoder,hold_slack_ns,0.071701
 sfbc_decoder,period_ns,8.695
-sfbc_decoder,power_mw,58.2299
-sfbc_decoder,setup_slack_ns,0.519465
-sfbc_decoder,synth_cells,56696
-sfbc_decoder,timed_endpoints,40712
-sfbc_decoder,wire_length_um,3.79805e+06
+sfbc_decoder,power_mw,48.1835
+sfbc_decoder,setup_slack_ns,1.18098
+sfbc_decoder,synth_cells,57598
+sfbc_decoder,timed_endpoints,40778
+sfbc_decoder,wire_length_um,3.89889e+06
 sfbc_decoder_eco1,bench_cycles,14413
 sfbc_decoder_eco1,bench_elements_per_kcycle,1000
 sfbc_decoder_eco1,bench_input_stall_cycles,0
