@@ -249,8 +249,10 @@ again (run 17).
 
 Run 17 is the release 1.2 run, a clean ``make signoff`` with ``--record`` at
 commit ba4a02d, recorded in ``release_1_2.rst``. Its layout and every
-sign-off figure equal run 16's, and every own check passed and failed on
-its bad inputs. Its figures are the ``sfbc_decoder`` rows of
+sign-off figure equal run 16's. The sign-off gave SIGNOFF PASS, ``--release``
+gave SIGNOFF PASS with 30 checks and the record compared, and every own
+check passed and failed on its bad inputs. ``make signoff`` took 59 minutes
+and exited 0. Its figures are the ``sfbc_decoder`` rows of
 ``signoff.csv``; the ``sfbc_decoder_eco1`` rows are release 1.1's.
 
 ``layout.png`` shows the floorplan of the routed layout of release 1.2
