@@ -56,7 +56,7 @@ extraction scaled by 1.12 and 0.88. The sign-off does not extract the fill;
 metal. The SRAM timing rests on the kit's Liberty views. The sign-off's RTL
 check proved all but 938 of 29,198 compare points and covered
 those with 20,000 random cycles; they are the registers behind the
-multipliers (run record, section "RTL check"). The idle power comes from a
+multipliers (release 1.2 run record, section "RTL check"). The idle power comes from a
 simulation without cell delays, so glitches are left out, and the power of a
 block held in reset is given in the integration notes. No ATPG was run, and
 the scan shift simulation has no delays and does not simulate capture. There
@@ -64,7 +64,8 @@ are no spare flip-flops.
 
 ## Releases
 
-Release 1.2 is commit ba4a02d. `make handoff` writes its views to
+Release 1.2 is commit ba4a02d; later commits add only run records,
+documents and the picture. `make handoff` writes its views to
 `build/flow/final/`: the filled GDS, the abstract LEF, the scan-inserted
 netlist, Liberty and SPEF for the slow, typical and fast corners, the SDC and
 the north pin-order file, each read back as the integration notes describe.
