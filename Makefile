@@ -3,7 +3,20 @@
 include tools/tools.mk
 
 TOP := sfbc_decoder
+
+# Outline: the requirement's (the default) or the compact derivative, each with its own build folder and its own
+# sign-off configuration; every difference between them stands in flow/settings.tcl
+OUTLINE ?= requirement
+ifeq ($(OUTLINE),requirement)
 BUILD := build/flow
+CONFIG := $(TOP)
+else ifeq ($(OUTLINE),compact)
+BUILD := build/flow_compact
+CONFIG := $(TOP)_compact
+else
+$(error OUTLINE must be requirement or compact, not '$(OUTLINE)')
+endif
+export FLOW_OUTLINE := $(OUTLINE)
 DESIGN_JSON := design.json
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -219,7 +232,7 @@ handoff: handoff-views
 # The views read back as a chip reads them: the abstract with the technology LEF, each Liberty view in a
 # boundary run against the flat timing of its corner, and the netlist linked, with its scan chains walked.
 # The netlist is linked in OpenSTA, whose log shows every link warning (tools/README.rst says why).
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 STA ?= sta
 LEF_VIEW_CHECK = $(PLACE_AND_ROUTE) flow/check_views_lef.tcl
 FLAT_VIEW_TIMING = $(PLACE_AND_ROUTE) flow/check_views_flat.tcl
@@ -298,10 +311,20 @@ $(BUILD)/8_congestion.png: $(BUILD)/8_global_route.odb flow/congestion_image.tcl
 
 congestion: $(BUILD)/8_congestion.png
 
+# Placement with the units marked, from the global routes' DEF: registers in their unit's colour
+.PHONY: unit-picture
+$(BUILD)/8_units.png: $(BUILD)/8_global_route.odb flow/unit_picture.py
+	@$(PYTHON) flow/unit_picture.py --def $(BUILD)/8_global_route.def --out $(BUILD)/8_units.svg \
+		--title "$(OUTLINE) outline, registers by unit after global routing"
+	@magick -font DejaVu-Sans $(BUILD)/8_units.svg $@
+	@echo "wrote $@"
+
+unit-picture: $(BUILD)/8_units.png
+
 # Own checks of the final layout: recursion slack, clock trees, north pins, core utilization, TopMetal2
 RECURSION_CHECK = $(PLACE_AND_ROUTE) flow/recursion_slack.tcl
 CLOCK_CHECK = $(PLACE_AND_ROUTE) flow/clock_figures.tcl
-NORTH_PIN_CHECK = $(PYTHON) flow/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl \
+NORTH_PIN_CHECK = $(PYTHON) flow/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl --outline $(OUTLINE) \
 	--pin-order flow/north_pin_order.txt
 UTILIZATION_CHECK = $(PYTHON) flow/core_utilization.py
 GDS_LAYER_CHECK = $(KLAYOUT_PYTHON) flow/check_gds_layers.py
@@ -359,31 +382,44 @@ test-current-density:
 		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
 	done
 
-# Sign-off from a clean build: synthesis to the routed layout and its views, the sign-off command with the kit's
-# extra DRC rules beside it (they take about 45 minutes on their own), then the project's own checks and
-# simulations on the views, the idle power and the density rules on the filled GDS. Every part runs; any
-# failure fails the target. SIGNOFF_FLAGS go to the sign-off command.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
-SIGNOFF_JOBS ?= 8
-EXTRA_DRC_JOBS ?= 6
+# Sign-off from a clean build, of both outlines side by side: for each, synthesis to the routed layout and its
+# views, the sign-off command with the kit's extra DRC rules beside it (they take about 45 minutes on their own),
+# then the project's own checks and simulations on the views, the idle power and the density rules on the
+# filled GDS. Every part runs; any failure fails the target. SIGNOFF_FLAGS go to the sign-off command.
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
+SIGNOFF_JOBS ?= 4
+EXTRA_DRC_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUTLINES := requirement compact
 SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
 	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
+.PHONY: signoff-outline
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) handoff-views
+	rm -rf build/flow build/flow_compact build/signoff
 	@mkdir -p build/signoff
+	@pids=; for outline in $(SIGNOFF_OUTLINES); do \
+		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline > build/signoff/make_$$outline.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+		echo "== outline $$outline"; cat build/signoff/make_$$outline.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: an outline failed"; fi; exit $$status
+
+signoff-outline:
+	$(MAKE) handoff-views
 	@status=0; \
-	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(EXTRA_DRC_JOBS) --out build/signoff/$(TOP)_extra_drc \
-		> build/signoff/$(TOP)_extra_drc.log 2>&1 & extra=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/$(TOP).log 2>&1 \
+	signoff run signoff/$(CONFIG)_extra_drc.toml --only drc -j $(EXTRA_DRC_JOBS) --out build/signoff/$(CONFIG)_extra_drc \
+		> build/signoff/$(CONFIG)_extra_drc.log 2>&1 & extra=$$!; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/$(CONFIG).log 2>&1 \
 		|| status=1; \
-	cat build/signoff/$(TOP).log; \
+	cat build/signoff/$(CONFIG).log; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	wait $$extra || { status=1; echo "signoff: the extra DRC rules failed"; }; \
-	echo "extra DRC rules:"; cat build/signoff/$(TOP)_extra_drc.log; \
+	echo "extra DRC rules:"; cat build/signoff/$(CONFIG)_extra_drc.log; \
 	exit $$status
 
 # Ten worst setup and hold endpoints of the layout's sign-off run, with their path class
@@ -394,13 +430,13 @@ worst-paths:
 
 # The kit's DRC with its extra rules on the final GDS, which the whole run leaves out (about 40 minutes)
 drc-extra: handoff-views
-	signoff run signoff/$(TOP)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_extra_drc
+	signoff run signoff/$(CONFIG)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_extra_drc
 
 # The kit's density rules on the filled GDS. TopMetal2 is left to the chip, so its global density rule (TM2.c)
 # fails here, and signoff/pending lists it.
 .PHONY: drc-density fill-timing
 drc-density: handoff-views
-	signoff run signoff/$(TOP)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_density
+	signoff run signoff/$(CONFIG)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_density
 
 # Timing with the fill, which the extraction does not see: each corner and mode with the routed parasitics,
 # with every capacitance raised by the margin, and with the fill extracted as grounded metal. The slow corner
@@ -454,9 +490,14 @@ function:
 # CI: the function checks, then the flow to placement with its gates, the tests of those gates, the proof,
 # the early sign-off, the four-state check and the idle check on the RTL with its held-open gates
 CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck \
-	idle-rtl test-idle-rtl
+	idle-rtl test-idle-rtl ci-compact
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# The compact outline through placement, with the floorplan check, its bad inputs and the early sign-off
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory ci-flow test-check-floorplan early OUTLINE=compact
 
 # Equivalence of the CI flow's last netlist with the RTL, in the real folder behind build/
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
@@ -504,18 +545,19 @@ image: $(IMAGE)
 
 # Sign-off's early checks of constraints and taps on the placed DEF
 early: $(BUILD)/6_detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/6_detail_place.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/6_detail_place.def
 
 # Floorplan and scan targets on the CI flow's last layout
-CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --def $(BUILD)/5_scan_stitch.def --settings flow/settings.tcl \
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --def $(BUILD)/5_scan_stitch.def --settings flow/settings.tcl --outline $(OUTLINE) \
 	--pin-order flow/north_pin_order.txt --netlist $(SYNTH_NETLIST)
 check-floorplan: $(BUILD)/5_scan_stitch.odb
 	$(CHECK_FLOORPLAN)
 
 # The check must fail on each bad input of tests/cases/floorplan/cases.txt, at the check that the case names
 test-check-floorplan: $(BUILD)/5_scan_stitch.odb
-	@grep -v '^#' tests/cases/floorplan/cases.txt | while IFS='|' read -r options expected; do \
+	@grep -v '^#' tests/cases/floorplan/cases.txt | while IFS='|' read -r options expected outlines; do \
 		expected=$$(echo $$expected); \
+		case " $$outlines " in *" $(OUTLINE) "*) ;; *) continue;; esac; \
 		if output=$$($(CHECK_FLOORPLAN) $$options); then \
 			echo "$$options: the check passed a bad input"; exit 1; \
 		elif echo "$$output" | grep -q "^FAIL $$expected:"; then \
@@ -542,7 +584,7 @@ FORCE:
 
 # Own simulation checks: four-state start and scan shift
 
-SIM_BUILD ?= build/sim
+SIM_BUILD ?= $(BUILD)/sim
 KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,\
 	$(KIT_REFS)/sg13g2_sram/verilog/$(cell).v) \

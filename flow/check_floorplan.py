@@ -9,6 +9,10 @@ import sys
 
 UTILIZATION = 0.52
 ASPECT = 1.6
+# The compact outline departs from the 52 % start by design; its die is held to 80 % of the requirement's
+COMPACT_DIE_AREA = 2658400.0
+SITE = 0.48
+ROW = 3.78
 BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 GRID = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
@@ -30,11 +34,30 @@ def report(ok, name, detail):
         failures.append(name)
 
 
-def read_settings(paths):
+def read_settings(paths, outline):
+    """Values set at the top level, and in the branch of 'switch -- $outline' that names the outline."""
     values = {}
     for path in paths:
+        in_switch = False
+        branch = None
         with open(path) as handle:
             for line in handle:
+                if re.match(r"\s*switch\s+(--\s+)?\$outline\s*\{\s*$", line):
+                    in_switch = True
+                    continue
+                if in_switch:
+                    opening = re.match(r"\s*(\w+)\s*\{\s*$", line)
+                    if branch is None and opening:
+                        branch = opening.group(1)
+                        continue
+                    if re.match(r"\s*\}\s*$", line):
+                        if branch is None:
+                            in_switch = False
+                        else:
+                            branch = None
+                        continue
+                    if branch != outline:
+                        continue
                 match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
                 if match:
                     values[match.group(1)] = match.group(2).strip("{}\"")
@@ -138,7 +161,7 @@ def read_lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": None, "pins": [None, None, None, None], "area": 0.0}
+                    macros[name] = {"size": None, "pins": [None, None, None, None], "area": 0.0, "centres": {}}
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                     macros[name]["area"] = float(words[1]) * float(words[3])
@@ -149,6 +172,7 @@ def read_lef_macros(paths):
                 elif name and pin and words[0] == "RECT" and use == "SIGNAL":
                     box = macros[name]["pins"]
                     x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                    macros[name]["centres"].setdefault(pin, ((x0 + x1) / 2, (y0 + y1) / 2))
                     macros[name]["pins"] = [min(x0, box[0]) if box[0] is not None else x0,
                                             min(y0, box[1]) if box[1] is not None else y0,
                                             max(x1, box[2]) if box[2] is not None else x1,
@@ -220,29 +244,40 @@ def synthesized_area(netlist, lef_macros):
     return cell_area, macro_area
 
 
-def check_outline(design, settings, lef_macros, netlist):
+def check_outline(design, settings, lef_macros, netlist, outline):
     dbu = design["dbu"]
     rows = design.get("rows", [])
     die = [value / dbu for value in design["die"]]
     if not rows:
         report(False, "outline", "the DEF has no rows")
         return None
-    site_height = 3.78
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     width, height = core[2] - core[0], core[3] - core[1]
-    report(abs(float(settings["core_aspect"]) - ASPECT) < 1e-9 and abs(width / height - ASPECT) < 0.01,
-           "aspect", f"setting {settings['core_aspect']}, core {width:.2f} x {height:.2f} um = {width / height:.3f}")
-    report(abs(float(settings["core_utilization"]) - UTILIZATION) < 1e-9, "utilization setting",
-           f"core_utilization {settings['core_utilization']}, target {UTILIZATION}")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    whole = abs(width / SITE - round(width / SITE)) < 1e-6 and abs(height / ROW - round(height / ROW)) < 1e-6
+    report(whole, "whole rows and sites", f"core {width / SITE:.3f} sites by {height / ROW:.3f} rows")
+    report(abs(float(settings["core_aspect"]) - ASPECT) < 1e-9 and abs(width - ASPECT * height) <= ASPECT * ROW + SITE,
+           "aspect", f"setting {settings['core_aspect']}, core {width:.2f} x {height:.2f} um = {width / height:.4f}, "
+           f"within one row and one site of {ASPECT}")
+    if outline == "requirement":
+        report(abs(float(settings.get("core_utilization", "nan")) - UTILIZATION) < 1e-9, "utilization setting",
+               f"core_utilization {settings.get('core_utilization', 'unset')}, target {UTILIZATION}")
+    else:
+        report(die_area <= COMPACT_DIE_AREA, "die area", f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um = "
+               f"{die_area:.0f} um2, at most {COMPACT_DIE_AREA:.0f} um2")
     frozen = settings.get("core_width", "") != "" and settings.get("core_height", "") != ""
     if netlist:
         cells, macros = synthesized_area(netlist, lef_macros)
         start = (cells + macros) / (width * height)
-        ok = frozen or abs(start - UTILIZATION) <= 0.005 + (0.48 + site_height) * (width + height) / (width * height)
-        report(ok, "starting utilization",
-               f"synthesized cells {cells:.0f} um2 and macros {macros:.0f} um2 over the core: {100 * start:.2f} %"
-               + (" (outline frozen)" if frozen else ""))
+        if outline == "requirement":
+            ok = frozen or abs(start - UTILIZATION) <= 0.005 + (SITE + ROW) * (width + height) / (width * height)
+            report(ok, "starting utilization",
+                   f"synthesized cells {cells:.0f} um2 and macros {macros:.0f} um2 over the core: {100 * start:.2f} %"
+                   + (" (outline frozen)" if frozen else ""))
+        else:
+            print(f"INFO starting utilization: synthesized cells {cells:.0f} um2 and macros {macros:.0f} um2 over the "
+                  f"core: {100 * start:.2f} %, against the requirement's {100 * UTILIZATION:.0f} % (departs by design)")
     placed_cells = placed_macros = 0.0
     for component in design["components"].values():
         master = lef_macros.get(component["master"])
@@ -303,6 +338,71 @@ def check_macros(design, lef_macros, settings, core):
         report(not missing and pin_side >= 30.0, f"keep-out {name}",
                f"halo of {pin_side:g} um on the {edge} (pin) side, {other:g} um elsewhere"
                + (f"; not blocked: {', '.join(missing)}" if missing else ""))
+
+
+# A macro read wire from an A_DOUT pin to its capture register longer than this misses the read budget
+READ_WIRE_MAX = 60.0
+
+
+def check_pin_rows(design, lef_macros, settings, core):
+    """Each connected signal pin of a macro has placement rows in front of it, just past its halo."""
+    dbu = design["dbu"]
+    depth = float(settings["macro_halo_pin_side"]) + ROW
+    hard = [[value / dbu for value in rect] for rect, partial in design["blockages"] if not partial]
+    connected = {(inst, pin) for connections in design["nets"].values() for inst, pin in connections}
+    macros = {name: component for name, component in design["components"].items()
+              if component["master"] in (BANK, GRID) and component["location"]}
+    boxes = [placed_box(*lef_macros[c["master"]]["size"], c["location"], c["orient"], dbu) for c in macros.values()]
+    step = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
+    blocked = []
+    total = 0
+    for name, component in sorted(macros.items()):
+        macro = lef_macros[component["master"]]
+        edge = pin_edge(macro, component["orient"])
+        x0, y0 = component["location"][0] / dbu, component["location"][1] / dbu
+        for pin, centre in macro["centres"].items():
+            if (name, pin) not in connected:
+                continue
+            total += 1
+            px, py = transform(centre, macro["size"], component["orient"])
+            x, y = x0 + px + step[edge][0] * depth, y0 + py + step[edge][1] * depth
+            inside = core[0] <= x <= core[2] and core[1] <= y <= core[3]
+            if not inside or any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in hard + boxes):
+                blocked.append(f"{name}/{pin}")
+    report(not blocked, "rows in front of pins", f"{total - len(blocked)} of {total} connected macro pins have rows "
+           f"{depth:.2f} um in front of them" + (f"; none for {', '.join(blocked[:4])}" if blocked else ""))
+
+
+def check_read_wires(design, lef_macros):
+    """The distance from each macro's A_DOUT pin to the cells that its net reaches, after placement."""
+    dbu = design["dbu"]
+    components = design["components"]
+    longest = (0.0, None)
+    count = 0
+    for net, connections in design["nets"].items():
+        sources = [(inst, pin) for inst, pin in connections
+                   if pin.startswith("A_DOUT") and components.get(inst, {}).get("master") in (BANK, GRID)]
+        if not sources:
+            continue
+        inst, pin = sources[0]
+        macro_component = components[inst]
+        macro = lef_macros[macro_component["master"]]
+        px, py = transform(macro["centres"][pin], macro["size"], macro_component["orient"])
+        x = macro_component["location"][0] / dbu + px
+        y = macro_component["location"][1] / dbu + py
+        for load, load_pin in connections:
+            if load == inst or load == "PIN" or not components.get(load, {}).get("location"):
+                continue
+            size = lef_macros.get(components[load]["master"], {}).get("size") or (0.0, 0.0)
+            lx = components[load]["location"][0] / dbu + size[0] / 2
+            ly = components[load]["location"][1] / dbu + size[1] / 2
+            distance = abs(lx - x) + abs(ly - y)
+            count += 1
+            if distance > longest[0]:
+                longest = (distance, f"{inst}/{pin} to {load}")
+    report(count > 0 and longest[0] <= READ_WIRE_MAX, "macro read wires",
+           f"{count} loads of A_DOUT nets, the farthest {longest[0]:.1f} um away ({longest[1]}), at most "
+           f"{READ_WIRE_MAX:g} um")
 
 
 def check_pins(design, pin_order):
@@ -454,21 +554,25 @@ def main():
     parser.add_argument("--settings", action="append", required=True, help="layout settings; later files win")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--outline", choices=("requirement", "compact"), default="requirement")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     srams = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     lef_macros = read_lef_macros([os.path.join(platform, "sg13g2_stdcell.lef"),
                                   os.path.join(srams, f"{GRID}.lef"), os.path.join(srams, f"{BANK}.lef")])
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, arguments.outline)
     design = None
     for path in arguments.def_files:
         design = read_def(path, design)
     print(f"INFO {' + '.join(arguments.def_files)}: {len(design['components'])} components, {len(design['pins'])} pins")
 
-    core = check_outline(design, settings, lef_macros, arguments.netlist)
+    print(f"INFO outline {arguments.outline}")
+    core = check_outline(design, settings, lef_macros, arguments.netlist, arguments.outline)
     if core:
         check_macros(design, lef_macros, settings, core)
+        check_pin_rows(design, lef_macros, settings, core)
+    check_read_wires(design, lef_macros)
     check_pins(design, read_pin_order(arguments.pin_order))
     check_layers(design, settings)
     check_scan(design)

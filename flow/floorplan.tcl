@@ -34,7 +34,7 @@ if {$core_width eq "" || $core_height eq ""} {
     set core_height [expr {ceil($height / $row_height) * $row_height}]
     set outline_source "computed from the netlist"
 } else {
-    set outline_source "frozen in flow/settings.tcl"
+    set outline_source "$outline, frozen in flow/settings.tcl"
 }
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -120,12 +120,24 @@ if {$free_top - $free_bottom < $bank_width} {
 set bank_2_y [expr {$core_y0 + round((($free_bottom + $free_top - $bank_width) / 2 - $core_y0) / $row_height) * $row_height}]
 place $bank_2 [expr {$core_x1 - $bank_height}] $bank_2_y west
 
-# Channel grids as the south row, two pairs with the scan and BIST window between them
+# Channel grids as the south row, with the scan and BIST window between the two pairs or west of all four
 lassign $grids grid_0 grid_1 grid_2 grid_3
-place $grid_0 $core_x0 $core_y0 north
-place $grid_1 [expr {$core_x0 + $grid_width}] $core_y0 north
-place $grid_2 [expr {$core_x1 - 2 * $grid_width}] $core_y0 north
-place $grid_3 [expr {$core_x1 - $grid_width}] $core_y0 north
+switch $south_window {
+    middle {
+        set grid_x [list $core_x0 [expr {$core_x0 + $grid_width}] [expr {$core_x1 - 2 * $grid_width}] [expr {$core_x1 - $grid_width}]]
+        set south_x0 [expr {$core_x0 + 2 * $grid_width + $macro_halo_other_sides}]
+        set south_x1 [expr {$core_x1 - 2 * $grid_width - $macro_halo_other_sides}]
+    }
+    west {
+        set grid_x [lmap index {4 3 2 1} { expr {$core_x1 - $index * $grid_width} }]
+        set south_x0 $core_x0
+        set south_x1 [expr {$core_x1 - 4 * $grid_width - $macro_halo_other_sides}]
+    }
+    default { stop "south_window is middle or west, not '$south_window'" }
+}
+foreach grid $grids x $grid_x {
+    place $grid $x $core_y0 north
+}
 
 # Halos as hard placement blockages: wide on the pin side, narrow elsewhere. They are not set on the
 # instances, because the grid generator would then keep its rail vias out of the whole halo.
@@ -138,6 +150,7 @@ proc halo_of {inst} {
     return $halo
 }
 set macro_boxes {}
+set pin_edges {}
 foreach inst [concat $banks $grids] {
     lassign [halo_of $inst] left bottom right top
     set box [$inst getBBox]
@@ -147,6 +160,7 @@ foreach inst [concat $banks $grids] {
     set y1 [expr {min($core_y1, [um [$box yMax]] + $top)}]
     create_blockage -region [list $x0 $y0 $x1 $y1]
     lappend macro_boxes [list $x0 $y0 $x1 $y1]
+    lappend pin_edges [pin_edge $inst]
 }
 cut_rows -halo_width_x $macro_halo_other_sides -halo_width_y $macro_halo_other_sides
 
@@ -155,6 +169,7 @@ set edges [list \
     [list -Inf -Inf $core_x0 Inf] [list $core_x1 -Inf Inf Inf] \
     [list -Inf -Inf Inf $core_y0] [list -Inf $core_y1 Inf Inf]]
 set obstacles [concat $macro_boxes $edges]
+set facing [concat $pin_edges {none none none none}]
 set count [llength $obstacles]
 for {set i 0} {$i < $count} {incr i} {
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
@@ -167,10 +182,16 @@ for {set i 0} {$i < $count} {incr i} {
         if {$overlap_y > 0 && $gap_x > 0 && $gap_x < $channel_min_width} {
             set region [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0, $core_y0)}] \
                              [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1, $core_y1)}]]
+            set sides [expr {$ax0 < $bx0 ? {east west} : {west east}}]
         } elseif {$overlap_x > 0 && $gap_y > 0 && $gap_y < $channel_min_width} {
             set region [list [expr {max($ax0, $bx0, $core_x0)}] [expr {min($ay1, $by1)}] \
                              [expr {min($ax1, $bx1, $core_x1)}] [expr {max($ay0, $by0)}]]
+            set sides [expr {$ay0 < $by0 ? {north south} : {south north}}]
         } else {
+            continue
+        }
+        if {[lindex $facing $i] eq [lindex $sides 0] || [lindex $facing $j] eq [lindex $sides 1]} {
+            puts [format "channel (%.2f %.2f) to (%.2f %.2f) left open: a pin row faces it" {*}$region]
             continue
         }
         create_blockage -region $region
@@ -222,11 +243,8 @@ set west_y0 [expr {$core_y0 + $grid_height + $macro_halo_pin_side}]
 set west_y1 [expr {$core_y1 - $bank_height - $macro_halo_pin_side}]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_y0-$west_y1
 
-# South edge: scan and BIST, in the window between the grid pairs
-set south_x0 [expr {$core_x0 + 2 * $grid_width + $macro_halo_other_sides}]
-set south_x1 [expr {$core_x1 - 2 * $grid_width - $macro_halo_other_sides}]
+# South edge: scan and BIST, in the window beside the grids
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x0-$south_x1
-
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -exclude right:* -exclude top:*
 
 puts [format "outline %s: core %.2f x %.2f um, die %.2f x %.2f um" $outline_source $core_width $core_height $die_width $die_height]

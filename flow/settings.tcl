@@ -1,26 +1,52 @@
 # Layout settings by stage
 
-# Outline
-# Frozen with the RTL: the core was sized from the synthesized netlist at 52% starting utilization and an
-# aspect of 1.6, and keeps these figures whatever later synthesis runs give
-set core_utilization 0.52
+# Outline, chosen by FLOW_OUTLINE: the requirement's outline, or the compact derivative in at most 80 % of its die
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "requirement"}]
 set core_aspect 1.6
-set core_width 2275.20
-set core_height 1425.06
 # Die margin: whole sites (0.48 um) in x and whole rows (3.78 um) in y, so the rows start on the die's grid
 set core_margin_x 10.08
 set core_margin_y 11.34
+switch -- $outline {
+    requirement {
+        # Frozen with the RTL: the core was sized from the synthesized netlist at 52% starting utilization and
+        # an aspect of 1.6, and keeps these figures whatever later synthesis runs give
+        set core_utilization 0.52
+        set core_width 2275.20
+        set core_height 1425.06
+        # The scan and BIST window between the grid pairs
+        set south_window middle
+        set pin_layer_south Metal2
+        # The placer keeps every read capture register within 60 um of its macro pin
+        set capture_registers_at_pins 0
+    }
+    compact {
+        # The largest core in whole rows and sites at 1.6:1 whose die stays within 2,658,400 um2: 4,233 sites
+        # by 336 rows. It starts at about 65 % utilization, not the requirement's 52 %.
+        set core_width 2031.84
+        set core_height 1270.08
+        # The scan and BIST window between the grid pairs, 365 um wide for 227 pins. On Metal2 alone their
+        # wires take most of that layer's global-route capacity across the window, so they alternate with Metal4.
+        set south_window middle
+        set pin_layer_south {Metal2 Metal4}
+        # The placer pulls read capture registers up to 260 um from their macro pins, so they are fixed in front
+        # of them before placement
+        set capture_registers_at_pins 1
+    }
+    default {
+        error "unknown outline '$outline': requirement or compact"
+    }
+}
 
 # Macros
 set macro_halo_pin_side 30.0
 set macro_halo_other_sides 2.0
-# Gaps between macros, or between a macro and the core edge, that are narrower than this get a placement blockage
+# Gaps between macros, or between a macro and the core edge, that are narrower than this get a placement
+# blockage, unless a macro's pin row faces the gap: its capture registers, delay cells and tie cells need those rows
 set channel_min_width 40.0
 
 # Pins
 set pin_order_file flow/north_pin_order.txt
 set pin_layer_north Metal4
-set pin_layer_south Metal2
 set pin_layer_west Metal3
 set pin_pitch_min 2.0
 
