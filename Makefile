@@ -321,13 +321,15 @@ $(BUILD)/8_units.png: $(BUILD)/8_global_route.odb flow/unit_picture.py
 
 unit-picture: $(BUILD)/8_units.png
 
-# Own checks of the final layout: recursion slack, clock trees, north pins, core utilization, TopMetal2
+# Own checks of the final layout: recursion slack, clock trees, north pins, core utilization, TopMetal2 and the
+# macro read wires
 RECURSION_CHECK = $(PLACE_AND_ROUTE) flow/recursion_slack.tcl
 CLOCK_CHECK = $(PLACE_AND_ROUTE) flow/clock_figures.tcl
 NORTH_PIN_CHECK = $(PYTHON) flow/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl --outline $(OUTLINE) \
 	--pin-order flow/north_pin_order.txt
 UTILIZATION_CHECK = $(PYTHON) flow/core_utilization.py
 GDS_LAYER_CHECK = $(KLAYOUT_PYTHON) flow/check_gds_layers.py
+READ_WIRE_CHECK = $(PLACE_AND_ROUTE) flow/macro_read_wires.tcl
 
 own-checks: handoff-views
 	@status=0; \
@@ -339,6 +341,8 @@ own-checks: handoff-views
 	grep -E "^FAIL|north pin order|floorplan check" $(LOGS)/final_floorplan.log; \
 	$(UTILIZATION_CHECK) --def $(FINAL)/$(TOP).def || status=1; \
 	$(GDS_LAYER_CHECK) --gds $(FINAL)/$(TOP).gds --top $(TOP) || status=1; \
+	$(READ_WIRE_CHECK) > $(LOGS)/macro_read_wires.log 2>&1 || status=1; \
+	grep -E "^macro read wires" $(LOGS)/macro_read_wires.log || tail -5 $(LOGS)/macro_read_wires.log; \
 	if [ $$status -ne 0 ]; then echo "own checks: failed"; exit 1; fi; echo "own checks: all pass"
 
 # Each own check must fail on its bad input in tests/cases/
@@ -357,6 +361,9 @@ test-own-checks: handoff-views
 	$(KLAYOUT_PYTHON) tests/cases/gds/make_topmetal2.py $(BUILD)/topmetal2_case.gds; \
 	if $(GDS_LAYER_CHECK) --gds $(BUILD)/topmetal2_case.gds --top topmetal2_case > /dev/null; \
 		then echo "TopMetal2: passed a bad input"; status=1; else echo "TopMetal2: failed as it must"; fi; \
+	if CHECK_DAMAGE=tests/cases/read_wires/short_limit.tcl $(READ_WIRE_CHECK) > $(LOGS)/macro_read_wires_test.log 2>&1; \
+		then echo "macro read wires: passed a bad input"; status=1; \
+		else echo "macro read wires: failed as it must: $$(grep -m1 'FAIL' $(LOGS)/macro_read_wires_test.log | cut -c1-120)"; fi; \
 	exit $$status
 
 # Current density of the supply grid against the kit's limits, from the sign-off run's power-grid analysis
