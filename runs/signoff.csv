@@ -14,18 +14,3 @@ sfbc_decoder,setup_slack_ns,1.18098
 sfbc_decoder,synth_cells,57598
 sfbc_decoder,timed_endpoints,40778
 sfbc_decoder,wire_length_um,3.89889e+06
-sfbc_decoder_eco1,bench_cycles,14413
-sfbc_decoder_eco1,bench_elements_per_kcycle,1000
-sfbc_decoder_eco1,bench_input_stall_cycles,0
-sfbc_decoder_eco1,cell_area_um2,1.15471e+06
-sfbc_decoder_eco1,core_area_um2,3.2423e+06
-sfbc_decoder_eco1,die_area_um2,3.32308e+06
-sfbc_decoder_eco1,excepted_endpoints,0
-sfbc_decoder_eco1,exceptions,4
-sfbc_decoder_eco1,hold_slack_ns,0.062664
-sfbc_decoder_eco1,period_ns,8.695
-sfbc_decoder_eco1,power_mw,58.5004
-sfbc_decoder_eco1,setup_slack_ns,1.3194
-sfbc_decoder_eco1,synth_cells,56696
-sfbc_decoder_eco1,timed_endpoints,40712
-sfbc_decoder_eco1,wire_length_um,3.81545e+06
