@@ -10,9 +10,11 @@ OUTLINE ?= requirement
 ifeq ($(OUTLINE),requirement)
 BUILD := build/flow
 CONFIG := $(TOP)
+FILL_TARGET_DAMAGE := tests/cases/fill/target_uncertainty.tcl
 else ifeq ($(OUTLINE),compact)
 BUILD := build/flow_compact
 CONFIG := $(TOP)_compact
+FILL_TARGET_DAMAGE := tests/cases/fill/target_uncertainty_compact.tcl
 else
 $(error OUTLINE must be requirement or compact, not '$(OUTLINE)')
 endif
@@ -416,6 +418,7 @@ signoff:
 
 signoff-outline:
 	$(MAKE) handoff-views
+	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/$(CONFIG)_extra_drc.toml --only drc -j $(EXTRA_DRC_JOBS) --out build/signoff/$(CONFIG)_extra_drc \
 		> build/signoff/$(CONFIG)_extra_drc.log 2>&1 & extra=$$!; \
@@ -466,7 +469,7 @@ test-fill-timing: $(FINAL)/$(TOP)_slow.lib
 	elif grep -q "negative worst slacks" $(LOGS)/fill_timing_test.log; \
 		then echo "fill timing: failed as it must: $$(grep -m1 'negative worst' $(LOGS)/fill_timing_test.log)"; \
 	else tail -5 $(LOGS)/fill_timing_test.log; echo "fill timing: the test did not run"; exit 1; fi
-	@if CHECK_DAMAGE=tests/cases/fill/target_uncertainty.tcl FILL_CORNER=slow FILL_MODE=func FILL_SHAPES=$(FILL_SHAPES) \
+	@if CHECK_DAMAGE=$(FILL_TARGET_DAMAGE) FILL_CORNER=slow FILL_MODE=func FILL_SHAPES=$(FILL_SHAPES) \
 		FILL_TIMING_OUT=$(BUILD)/fill_timing_test $(PLACE_AND_ROUTE) flow/fill_timing.tcl \
 		> $(LOGS)/fill_timing_target_test.log 2>&1; \
 		then echo "fill timing target: passed a bad input"; exit 1; \

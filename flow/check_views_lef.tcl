@@ -7,12 +7,14 @@ set lef [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : "$final/$desig
 set def_file $final/$design.def
 set pin_order_files [list flow/north_pin_order.txt $final/${design}_north_pins.txt]
 
-# Pin plan of the floorplan document (section Pins): edge, layer and count of each group of ports
-set plan {
-    north Metal4 140 {^[sm]_axis_}
-    west  Metal3 102 {^(s_axil_.*|clk|axil_clk|rst_n|axil_rst_n)$}
-    south Metal2 227 {^(scan_.*|test_mode|bist_.*)$}
-}
+# Pin plan of the floorplan document (sections Pins and Compact outline): edge, layers and count of each
+# group of ports
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "requirement"}]
+set south_layers [expr {$outline eq "compact" ? {Metal2 Metal4} : {Metal2}}]
+set plan [list \
+    north Metal4 140 {^[sm]_axis_} \
+    west  Metal3 102 {^(s_axil_.*|clk|axil_clk|rst_n|axil_rst_n)$} \
+    south $south_layers 227 {^(scan_.*|test_mode|bist_.*)$}]
 set supply_layer TopMetal1
 
 set failures {}
@@ -105,9 +107,9 @@ foreach term [$master getMTerms] {
         continue
     }
     dict lappend found $group $name
-    if {$edges ne $group || $layers ne $layer} {
+    if {$edges ne $group || [llength $layers] != 1 || $layers ni $layer} {
         lappend wrong "$name on the [join [expr {[llength $edges] ? $edges : {inside}}] ,] edge in [join $layers ,],\
-            $group in $layer wanted"
+            $group in [join $layer { or }] wanted"
     }
     if {$group eq "north"} {
         set box [lindex $boxes 0]
