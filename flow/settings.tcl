@@ -18,6 +18,8 @@ switch -- $outline {
         set pin_layer_south Metal2
         # The placer keeps every read capture register within 60 um of its macro pin
         set capture_registers_at_pins 0
+        # No power recovery after the setup-margin rounds
+        set power_recovery_margin ""
     }
     compact {
         # The largest core in whole rows and sites at 1.6:1 whose die stays within 2,658,400 um2: 4,233 sites
@@ -31,6 +33,9 @@ switch -- $outline {
         # The placer pulls read capture registers up to 260 um from their macro pins, so they are fixed in front
         # of them before placement
         set capture_registers_at_pins 1
+        # The rounds leave this layout 1.45 ns of setup slack but 0.17 mW over the workload power target, so
+        # cells with slack to spare are made smaller afterwards, down to 0.5 ns with 25 % more capacitance
+        set power_recovery_margin 0.5
     }
     default {
         error "unknown outline '$outline': requirement or compact"

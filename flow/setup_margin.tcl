@@ -105,6 +105,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set slow_spef $build/11_round$round.slow.spef
 }
 foreach corner {slow fast} { file rename -force $build/11_round$rounds.$corner.spef $build/11_setup_margin.$corner.spef }
+
+# Power recovery
+# Where the rounds leave more setup slack than the targets need, cells on paths with slack to spare are made
+# smaller, judged with the capacitance margin's parasitics, so that the fill margin keeps its target.
+if {$power_recovery_margin ne ""} {
+    scale_capacitance $build/11_setup_margin.slow.spef [expr {1.0 + $margin}] $build/11_recovery.slow_margin.spef
+    read_spef -corner slow $build/11_recovery.slow_margin.spef
+    read_spef -corner fast $build/11_setup_margin.fast.spef
+    set states [cell_states]
+    global_route -start_incremental
+    repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+    set touched [place_changed $states]
+    global_route -end_incremental
+    set violations [route_changed $build/11_recovery_drc.rpt]
+    rules::say [format "\npower recovery above %.2f ns with capacitance +%.0f%%: %d nets routed again, %d router violations" \
+        $power_recovery_margin [expr {100 * $margin}] [dict size $touched] $violations]
+    if {$violations} { stop "$violations router violations left after power recovery, see $build/11_recovery_drc.rpt" }
+    save_stage 11_setup_margin
+    extract_corners $build/11_recovery
+    foreach corner {slow fast} { file rename -force $build/11_recovery.$corner.spef $build/11_setup_margin.$corner.spef }
+}
 set changes [count_changes $before_states]
 rules::say [format "\nCells: %d added, %d resized, %d moved, %d removed" {*}[dict values $changes]]
 
