@@ -34,7 +34,7 @@ SRAM_LIBS := $(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
 
 .PHONY: all synth floorplan place cts route handoff handoff-views worst-paths picture congestion signoff drc-extra own-checks test-own-checks ci ci-flow model-check function equivalence image early check-floorplan test-check-floorplan \
-	test-ci-checks test-equivalence test-open-value clean-flow FORCE
+	test-ci-checks test-equivalence test-open-value mutant-proofs test-mutant-proofs clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -394,7 +394,8 @@ test-current-density:
 # Sign-off from a clean build, of both outlines side by side: for each, synthesis to the routed layout and its
 # views, the sign-off command with the kit's extra DRC rules beside it (they take about 45 minutes on their own),
 # then the project's own checks and simulations on the views, the idle power and the density rules on the
-# filled GDS. Every part runs; any failure fails the target. SIGNOFF_FLAGS go to the sign-off command.
+# filled GDS; beside them, the proofs of the mutants that change no output. Every part runs; any failure fails
+# the target. SIGNOFF_FLAGS go to the sign-off command.
 SIGNOFF_OUT ?= build/signoff/$(CONFIG)
 SIGNOFF_JOBS ?= 4
 EXTRA_DRC_JOBS ?= 4
@@ -410,7 +411,10 @@ signoff:
 		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline > build/signoff/make_$$outline.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; \
+	$(MAKE) --no-print-directory mutant-proofs test-mutant-proofs > build/signoff/mutant_proofs.log 2>&1 || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "== mutant proofs"; cat build/signoff/mutant_proofs.log; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 		echo "== outline $$outline"; cat build/signoff/make_$$outline.log; \
 	done; \
@@ -543,6 +547,25 @@ test-open-value: $(SYNTH_NETLIST)
 	if [ $$status -eq 1 ] && grep -q "leaves values open" $(BUILD)/logs/equiv_open_value.log; then \
 		echo "the open value was refused, as it must be: $$(grep -m1 '^x ' $(BUILD)/logs/equiv_open_value.log)"; \
 	else echo "exit $$status: the open value was not refused"; tail -5 $(BUILD)/logs/equiv_open_value.log; exit 1; fi
+
+# Mutants of the sign-off's check that change no output: each patch in tests/cases/mutants/unseen must be
+# proved, and the patch in tests/cases/mutants/seen, which does change an output, must fail
+MUTANT_PROOFS = $(BUILD)/mutant_proofs
+MUTANT_PROOF_S ?= 900
+mutant-proofs:
+	@for patch in tests/cases/mutants/unseen/*.patch; do \
+		tclsh tests/mutants/prove_unseen.tcl $$patch $(MUTANT_PROOFS)/$$(basename $$patch .patch) $(MUTANT_PROOF_S) \
+			|| exit 1; \
+	done
+
+test-mutant-proofs:
+	@for patch in tests/cases/mutants/seen/*.patch; do \
+		name=$$(basename $$patch .patch); \
+		if output=$$(tclsh tests/mutants/prove_unseen.tcl $$patch $(MUTANT_PROOFS)/$$name $(MUTANT_PROOF_S)); then \
+			echo "$$name: proved, although it changes an output"; exit 1; \
+		elif echo "$$output" | grep -q "the outputs differ"; then echo "$$name: failed as it must: $$output"; \
+		else echo "$$output"; exit 1; fi; \
+	done
 
 # Placed layout as a picture (the place-and-route tool draws none)
 IMAGE := $(BUILD)/6_detail_place.png

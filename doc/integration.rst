@@ -161,9 +161,11 @@ Nothing is asked of the chip for this. The block wakes on the first stream
 beat or the first register access with no latency of its own:
 ``s_axis_tready`` stays high through a wait, the first beat is taken at the
 first edge it is offered, and the first release after a wait starts on the
-same cycle as in release 1.1. With ``m_axis_tready`` high, every region gate
-and the BIST gate are closed from 64 ``clk`` cycles after the later of the
-last accepted beat and the last element of the last release. If the rate
+same cycle as in release 1.1. Its first element then leaves 42 ``clk``
+cycles after the last pilot of its closing symbol (specification, section
+"Releases"). With ``m_axis_tready`` high, every region gate and the BIST
+gate are closed from 64 ``clk`` cycles after the later of the last accepted
+beat and the last element of the last release. If the rate
 dematcher holds ``m_axis_tready`` low, the back end stays clocked while an
 element waits at the port.
 

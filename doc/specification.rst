@@ -303,6 +303,19 @@ are passed over without a cycle). With every block allocated and
 ``m_axis_tready`` high, a release sends one element in every cycle from its
 first element to its last.
 
+A decided release starts once no other release runs, both of its grid slots
+hold all their words, and the reciprocal set of its closing symbol is
+stored, so that it never reads a reciprocal that its own symbol has not yet
+given. The reciprocal of block 24 comes last. With the back end waiting,
+``m_axis_tready`` high and the closing symbol's beats back to back from its
+last pilot on, the element at subcarrier 0 of the release's first data
+symbol is offered exactly 42 ``clk`` cycles after the edge that accepts that
+last pilot, if its block is sent. The last pilot is at subcarrier 294 plus
+the larger offset, so 297, 298 or 299 for v\ :sub:`shift` mod 3 = 0, 1 or 2.
+For example, with v\ :sub:`shift` = 0 the last pilot comes two beats before
+the closing beat, so the first element leaves 40 cycles after the closing
+beat.
+
 Input sequence
 --------------
 
@@ -632,8 +645,11 @@ back end.
 
 Each term covers one group of loads. A bank gate's enable is formed from the
 same valids, for example ``u_request_gate`` in the input opens on a stored
-beat, which needs a beat in the port buffer. A flip-flop on the region clock
-loads when its next value differs from its present one. For a valid flag
+beat, which needs a beat in the port buffer. The coefficient register of each
+recursion has a bank gate of its own (``u_weight_gate``), which opens only at
+pilot 0 of the recursion's port, so it passes exactly one edge in each
+reference symbol and none in a data symbol or a wait. A flip-flop on the
+region clock loads when its next value differs from its present one. For a valid flag
 that happens when the stage before it is valid or the flag itself is set,
 so both are terms, and a counter or pointer changes only on the push or pop
 that such a valid qualifies. Data registers that move with a valid line
@@ -843,3 +859,11 @@ test, and is recorded with it.
 
 Release 1.2 changed the RTL for the clock gating of section "Clock gating"
 and froze it again at commit 9e1e1bf, with the same outline.
+
+Release 1.3 keeps that RTL and this outline, which stays the default build
+and the one that meets requirement 8. It adds a second, compact outline for
+chips that need the area: a core of 2031.84 x 1270.08 um inside a die of
+2052.00 x 1292.76 um (79.8 % of the die area, aspect 1.600), which starts at
+65.3 % utilization. It departs from the requirement's 52 % start by design,
+since no outline within 80 % of the die area can start at 52 %. The floorplan
+page, section "Compact outline", derives it.

@@ -352,6 +352,41 @@ one cannot. The first
 ``SYNCED`` read after both resets is compared without that bit, because the
 specification gives no latency for it.
 
+Clock gate edges
+~~~~~~~~~~~~~~~~
+
+A gate that opens more often than its enable asks loads nothing new, so
+neither testbench above can see it. A third testbench,
+``tests/gates/sfbc_decoder_gates_tb.sv``, counts the edges. It binds a small
+counter into every instance of the kit's clock gate cell, and each counter
+files the rising edges of its gated clock under the instance's path below
+``dut``, with the backslashes and spaces of an escaped name dropped. So
+``u_front_gate.u_cell`` names the same gate in the RTL and in the flattened
+copy that the sign-off's mutant check simulates, and a gate that the counters
+do not find fails the run. The sign-off runs it as ``[[extra_bench]]``, in
+the coverage and mutant checks, and every element is compared with the model.
+
+============= ===================================================================================
+Run           What it checks
+============= ===================================================================================
+``gates``     The workload case symbol by symbol, each symbol's 300 beats back to back with
+              ``m_axis_tready`` high. After every symbol, with the release that it closes, and
+              after every commit, the block drains for 64 cycles and then waits for 256, and no
+              gate may pass an edge in the wait (specification, section "Drain"). In a
+              reference symbol the weight gate of each of the eight recursions passes exactly
+              one edge, and none in a data symbol (section "Enables"). Each of the 13 releases
+              offers its first element 42 cycles after the last pilot of its closing symbol
+              (section "Releases").
+``test_mode`` ``test_mode`` at 1 and ``axil_rst_n`` low for its minimum, then a write presented
+              in the first cycle after the reset, which is taken at the second ``axil_clk`` edge
+              after it, where every register-file gate still passes the clock for its reset
+              term. Each of the five holding registers gets all 16 strobe patterns, each after
+              a reset of its own, and all registers are read after every write, so a lane that
+              the strobe leaves out must keep its reset value.
+============= ===================================================================================
+
+The two runs take 42,418 ``clk`` cycles and about 1 s of Verilator time.
+
 Figures
 -------
 
@@ -553,6 +588,69 @@ The survivors:
   no write can complete that early.
 - ``pair_phase`` and ``noise_block == 5'd24``, the second and third survivors
   of release 1.1 above.
+
+Release 1.3
+~~~~~~~~~~~
+
+Each survivor of release 1.2 now has a check that the mutant run counts,
+in the testbench of section "Clock gate edges", or a proof that no input can
+show it. In the sign-off run on the RTL of release 1.2 with the three
+testbenches (``--only lock,design,bench,coverage,mutants``, same draw), all
+30 mutants drawn over all modules and 19 of the 20 drawn in control logic
+were caught. Each check also failed on a copy of the RTL with its mutant
+alone.
+
+===== ============================================ ============= ===================================
+No.   Mutant                                       Run           First failure
+===== ============================================ ============= ===================================
+15    ``setup_stage != '0`` stuck at 1 in the CRS  ``gates``     ``u_front_gate`` passes 256 of 256
+      generator's activity term                                  edges in the first wait
+17    ``u_link_1_i.u_weight_gate.enable`` stuck    ``gates``     316 edges in symbol 0, where the
+      at 1                                                       enable gives one
+25    ``write_strobe[0]`` stuck at 1 in the        ``test_mode`` ``COEFF`` reads 0x11 after a write
+      coefficient register's load condition                      without byte 0, not 0x10
+98    ``phase != 4'd0`` inverted in the pair       ``gates``     ``u_back_gate`` passes 256 of 256
+      interpolator's activity term                               edges in the first wait
+108   ``noise_block == 5'd24`` stuck at 1 in       ``gates``     The release closed by symbol 4
+      ``recip_done``                                             starts 33 cycles after the last
+                                                                 pilot, not 42
+===== ============================================ ============= ===================================
+
+The reason given above for the coefficient register was wrong. In test mode
+the register file leaves reset from its port, so ``s_axil_awready`` is high
+at the second ``axil_clk`` edge after the reset, and a write presented in the
+first cycle is taken there. The coefficient gate still passes that edge for
+its reset term, and only the load condition keeps the strobe.
+
+For ``recip_done`` the specification now says when a release starts
+(section "Releases"): once its grid slots are complete and the reciprocal set
+of its closing symbol is stored. That puts its first element 42 cycles after
+the closing symbol's last pilot when the back end waits, a figure that the
+chip can plan on. The mutant starts each release as soon as the grid slots
+are complete, 9 cycles before the last reciprocal. Its elements stay right
+only because a release reaches block *b* no earlier than 12 *b* cycles after
+it starts.
+
+``stream_advance`` stepped in the first cycle of a pair (93) stays a
+survivor, because it changes no output in any cycle. ``make mutant-proofs``
+proves that for each patch in ``tests/cases/mutants/unseen/``. The script
+``tests/mutants/prove_unseen.tcl`` puts the patched copy of the module beside
+the module itself in ``tests/mutants/release_sequencer_miter.sv``, both on the
+same free inputs, clock and resets, from a start of zeros as in the
+sign-off's own proof, with ``scan_en`` at 0. Every output must match in every
+cycle, except ``control_pop``, which is compared only where ``control_valid``
+is high, because ``pair_interp`` reads it only through ``control_valid``. The
+design's own assertions on its inputs are left out, so the proof holds for
+any input. The clock gates are modelled as the kit's cell, a latch open while
+the clock is low. SymbiYosys proves it by k-induction on z3, with every
+register of the two copies asserted equal except ``stream_advance`` in the
+second cycle of a pair or outside a run and ``control_pop`` while
+``control_valid`` is low. Where that fails, pdr decides on the outputs alone.
+The proof of 93 took 40 s. ``make test-mutant-proofs`` runs the script on
+``tests/cases/mutants/seen/stream_delta_first_cycle.patch``, in which the
+pair's place between two pilots also moves in the first cycle. The induction
+fails there, and pdr found a differing output 19 steps (10 ``clk`` cycles)
+from the start, after about three minutes. Neither target runs in CI.
 
 Four-state check
 ----------------

@@ -32,3 +32,10 @@ files = ["tests/pace/sfbc_decoder_pace_tb.sv"]
 plusargs = ["+test=pace +seed=1", "+test=stops +seed=1", "+test=stops +seed=2", "+test=core_reset +seed=1",
             "+test=core_reset +seed=2", "+test=register_reset +seed=1", "+test=register_reset +seed=2",
             "+test=both_resets +seed=1", "+test=both_resets +seed=2", "+test=bist_exit +seed=1"]
+
+# Edges that the clock gates pass while the block works and waits, and register writes right after a
+# register reset in test mode
+[[extra_bench]]
+top = "sfbc_decoder_gates_tb"
+files = ["tests/gates/sfbc_decoder_gates_tb.sv"]
+plusargs = ["+test=gates +seed=1", "+test=test_mode +seed=1"]

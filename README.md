@@ -153,6 +153,7 @@ never committed.
 
 `rtl/` (one module per file), `tb/` (top-level testbench and unit benches),
 `model/` (reference model and case generator), `tests/` (cases, the further
-testbench at the air interface's pace, own checks' benches and bad inputs),
+testbenches at the air interface's pace and of the clock gate edges, the
+proofs of mutants that change no output, own checks' benches and bad inputs),
 `constraints/` (SDC by mode), `flow/` (layout stages and own checks),
 `tools/`, `signoff/`, `doc/`, `runs/`.
