@@ -207,6 +207,44 @@ the first layout.
      - Every gate takes the reset term from the synchronizer's second stage, without the bypass, which passed the check. In test mode the registers then leave reset from the port while a gate stays open for two more edges, which changed the holding registers in the locked ``reset_both`` run (every register read 1 after the reset), so every register behind a gate with a reset term also loads only on its own condition.
      - Sign-off ``crossings`` of run 16, locked ``reset_both`` (test mode)
 
+Release 1.3
+-----------
+
+The plan's section on the compact outline was reviewed in the same way before
+any layout at the new size: the outline, the macro stack, the pin windows,
+the power grid, the densities and the budgets were recomputed against the
+SRAM and cell abstracts and the released layout's scripts and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - With bank 2 where release 1.2 puts it, the pockets above and below it shrink to 20.3 and 18.6 um between the halos, and the channel rule blocks every gap under 40 um. 97 pins of bank 1 (19 ``A_DOUT`` bits) and 104 of grid 3 then have no row in front of them, and ``A_DOUT[63]`` of bank 1 reaches its nearest legal site 240 um away, about 51 fF against the macro's 64 fF.
+     - Medium
+     - A gap that a macro's pin row faces stays open to placement. Where the placer pulls the read capture registers away from their pins (258 um in the first compact trial), they are fixed in front of their pins before global placement, and the farthest then sits 41 um from its pin.
+     - Floorplan check (rows in front of every connected macro pin, placed read wire at most 60 um; bad inputs with the pocket blocked and a capture register moved away); ``flow/macro_read_wires.tcl`` in the own checks (routed length and capacitance of every ``A_DOUT`` net); sign-off ``electrical``
+   * - R13-2
+     - The compact core holds 1.43 times the cell density of release 1.0 where cells stand, with nets about 0.89 times as long, so routing demand per area rises by about a fifth. Release 1.0's tightest global-route area was already 92 % full with 4 edges over capacity, and no area is left to fall back on.
+     - Medium
+     - The floorplan was fixed only after six trials at the final size, judged on the congestion map, the overflow, the placed timing and the placement picture. The chosen one (C4) has south pins on Metal2 and Metal4 and reaches release 1.0's 92 %, but keeps 17 edges over capacity after global routing (8 after hold repair); that miss stands in ``signoff/pending``.
+     - ``runs/compact_trials.rst``; final router violations 0 in the sign-off's ``routing``
+   * - R13-3
+     - The plan sent the grid words into the combiner and the bank words into the time interpolator. The grid words go through ``pair_interp`` and ``time_interp``, and the bank words through the bank multiplexer into the combiner's sample registers, so placing the interpolators toward the banks sends 4 x 28 bits across the die's height and the interpolated channel back.
+     - Low
+     - The plan gives the real data flow. In the compact layout the placer puts the pair interpolator above the grids, the time interpolator above it and the combiner between it and banks 1 and 2, with the read capture registers fixed at the pins.
+     - Placement picture with the units marked (``runs/compact_units.png``), ten worst setup endpoints of each outline in the release record
+   * - R13-4
+     - Requirement 8 fixes the outline at 52 % starting utilization. The compact core starts at 65.3 %, and no outline within 80 % of the die area can meet 52 %. The floorplan check stopped testing the starting utilization once the outline was frozen, so nothing would report the departure.
+     - Low
+     - The compact outline is a derivative that departs from the 52 % start by design. The requirement's outline stays the default build that meets requirement 8 and every exit criterion. The README and the integration notes say so.
+     - Floorplan check (reports each outline's starting utilization; holds the compact die to 2,658,400 um2 and both outlines to whole rows and sites at 1.6:1)
+
 Checked and found sound
 -----------------------
 
@@ -216,3 +254,13 @@ element per cycle), the memory sizes and slot rotation, the bank interleave
 with its skid register, the recursion and SRAM read budgets, the port
 budgets, the static IR-drop budget and the clock tree depth at a fanout of 8
 were recomputed and held.
+
+For release 1.3, the compact die (2052.00 x 1292.76 um, 79.83 % of release
+1.2's) and its aspect (1.5998), the macro stack at the east edge (1227.2 of
+1270.08 um), the pin pitches of the three windows (north 3.3 um, south
+1.6 um, west 8.1 um), the TopMetal1 strap offset from bank 2's VDD! band,
+the IR drop and current density scaled by the density, the Activ and Metal1
+densities with fill, the port budgets with registers at the pins and the
+workload power were recomputed and held. No failure could be shown for hold
+at the fast corner, the spare cells' reach or scan shift at 25 MHz; the
+compact layout's sign-off and own checks cover them.

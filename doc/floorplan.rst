@@ -644,3 +644,90 @@ The spare cells are named ``spare_N_*`` (``N`` is the group) and are marked
 dont_touch, so no repair takes them. None of them is a flip-flop: a spare
 flop would be a register that the RTL lacks, for the equivalence checks to
 account for, so flops were left out and not tried.
+
+Compact outline
+---------------
+
+The compact outline is the same block, netlist, pins and margins in a die of
+at most 80 % of the requirement's, for a chip that needs the area. It is
+built with ``OUTLINE=compact`` into ``build/flow_compact`` by the same
+scripts, and every setting in which the two outlines differ stands in the
+``switch`` on the outline at the top of ``flow/settings.tcl``. The
+requirement's outline stays the default build. It alone meets requirement 8,
+whose 52 % starting utilization no outline within 80 % of the die area can
+meet.
+
+Sizing
+~~~~~~
+
+The release 1.2 die is 2295.36 x 1447.74 um (3,323,084 um2), so the compact
+die may cover 2,658,400 um2. With the same die margins (10.08 um and
+11.34 um, whole sites and rows) the largest core at 1.6:1 in whole rows of
+3.78 um and sites of 0.48 um is 336 rows by 4,233 sites:
+
+=============================== ======================== ========================
+Item                            Requirement's outline    Compact outline
+=============================== ======================== ========================
+Core                            2275.20 x 1425.06 um     2031.84 x 1270.08 um
+Die                             2295.36 x 1447.74 um     2052.00 x 1292.76 um
+Die area                        3,323,084 um2            2,652,744 um2 (79.83 %)
+Aspect of the core              1.5966                   1.5998
+Starting utilization            51.95 %                  65.27 %
+=============================== ======================== ========================
+
+Starting utilization counts the synthesized cells (914,913 um2 before scan)
+and the macros (769,187 um2) over the core. The floorplan check reports it for
+both outlines and holds only the requirement's to 52 %.
+
+Macros and windows
+~~~~~~~~~~~~~~~~~~
+
+The macros keep the arrangement of the requirement's outline, placed by the
+same script from the smaller core: banks 0 and 1 at the ends of the north
+edge, bank 2 upright at the east edge, the grids in two pairs along the south
+edge. The stack at the east edge needs
+2 x 191.34 + 784.48 + 2 x 30 = 1227.2 um of the core's 1270.08 um, so the
+pockets above and below bank 2 are only 20.3 and 18.6 um high between the
+halos. Bank 1's pins and grid 3's pins face them, so they stay open to
+placement: the channel rule blocks a gap under 40 um only where no pin row
+faces it.
+
+======================= ============ ============ ======
+Window                  Requirement  Compact      Pins
+======================= ============ ============ ======
+North, banks 0 and 1    706.2 um     462.9 um     140
+South, grid pairs       608.6 um     365.3 um     227
+West, between halos     982.4 um     827.4 um     102
+======================= ============ ============ ======
+
+The north pins stand 3.28 um apart (5.02 um in the requirement's outline), in
+the same order. The south pins alternate between Metal2 and Metal4 in the
+compact outline. The global routes may use only 35 % of Metal2's tracks, and
+on Metal2 alone the 227 pin wires took most of them across the narrower
+window (``runs/compact_trials.rst``, trials C1 and C4).
+
+Read capture registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``A_DOUT`` bit is captured by a register with no logic before it, and
+the read leaves about 1 ns at the slow corner for the wire to it. In the
+compact core the placer pulled these registers towards the bank multiplexer
+and the interpolators that they feed, up to 258 um from their pins. The
+compact outline therefore fixes each of the 320 registers before global
+placement, centred on its pin in the first two rows past the pin-side halo
+(for the upright bank 2, in the first column), and the placer arranges the
+rest around them. The requirement's outline leaves them to the placer, which
+keeps them within 60 um there. The floorplan check holds the placed distance
+from each ``A_DOUT`` pin to its register to 60 um in both outlines, and
+``flow/macro_read_wires.tcl`` reports the routed length and capacitance of
+every read wire of the final layout.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its structure. The TopMetal1 straps keep their pitch of
+75.6 um per pair, 20 rows, which puts 27 VDD straps over the narrower core.
+Their offset is derived again from bank 2's VDD! band, which lies at
+1850.58 to 1889.40 um in the compact outline, so that one VDD strap runs down
+its middle. The other macros take Metal5 straps across their own bands, as
+before.

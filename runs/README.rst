@@ -4,8 +4,10 @@ Runs
 Each routed run of ``sfbc_decoder`` that decided something, with its record.
 Slack and hold are the sign-off's where it ran that far, else those of the
 flow's own extraction at the slow (setup) and fast (hold) corner. Overflow is
-the global routes' count of gcell edges over their adjusted capacity, all of
-them with free tracks. ``signoff.csv`` holds the figures of the last run made
+the global routes' count of gcell edges over their adjusted capacity after
+global routing (before hold repair), all of them with free tracks; rows 16
+and 17 had carried 0 and were corrected from run 17's log. ``signoff.csv``
+holds the figures of the last run made
 with ``--record``, which the sign-off's record check compares against.
 
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
@@ -27,8 +29,14 @@ P     Placement, ideal clocks      +1.195 ns 0     n/a       n/a      n/a   907,
 13    Sign-off, PASS, release 1.1  +1.319 ns 0     +0.063 ns 4        0     1,154,710 um2  ``release_1_1.rst``
 14    Idle power of release 1.1    n/a       n/a   n/a       n/a      n/a   1,154,710 um2  below
 15    Sign-off, FAIL (1.2 trial)   +1.239 ns 0     +0.079 ns 0        0     1,168,700 um2  below
-16    Sign-off PASS, check miss    +1.181 ns 0     +0.072 ns 0        0     1,163,729 um2  below
-17    Sign-off, PASS, release 1.2  +1.181 ns 0     +0.072 ns 0        0     1,163,729 um2  ``release_1_2.rst``
+16    Sign-off PASS, check miss    +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  below
+17    Sign-off, PASS, release 1.2  +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_2.rst``
+C0    Compact, placement           n/a       n/a   n/a       n/a      n/a   n/a            ``compact_trials.rst``
+C1    Compact, global route        +0.879 ns 0     n/a       16       n/a   n/a            ``compact_trials.rst``
+C2    Compact, global route        +1.036 ns 0     n/a       46       n/a   n/a            ``compact_trials.rst``
+C3    Compact, global route        +0.839 ns 0     n/a       40       n/a   n/a            ``compact_trials.rst``
+C4    Compact, routed              +1.454 ns 0     +0.094 ns 17       0     1,159,862 um2  ``compact_trials.rst``
+C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a            ``compact_trials.rst``
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
