@@ -217,9 +217,9 @@ $(BUILD)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 # chip. The fill's metal shapes are listed for fill-timing.
 FILL_THREADS ?= 4
 FILL_SHAPES := $(BUILD)/$(TOP)_fill_shapes.txt
-$(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py
+$(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py flow/settings.tcl
 	@echo "fill"
-	@$(KLAYOUT_PYTHON) flow/metal_fill.py --gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) \
+	@$(KLAYOUT_PYTHON) flow/metal_fill.py --gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) --outline $(OUTLINE) \
 		--shapes $(FILL_SHAPES) > $(LOGS)/metal_fill.log 2>&1 || { tail -20 $(LOGS)/metal_fill.log; exit 1; }
 	@cat $(LOGS)/metal_fill.log
 

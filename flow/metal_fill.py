@@ -40,11 +40,11 @@ RULES = {
     "TM1Fil.a": 5.0, "TM1Fil.a1": 10.0, "TM1Fil.b": 3.0, "TM1Fil.c": 3.0, "TM1Fil.d": 4.9,
 }
 
-# Metal fill: Metal1 to Metal5 and their preferred directions. The fill keeps 0.8 um from every shape of its
-# layer, wires and cell pins alike, nearly twice MFil.c, to limit the capacitance that it adds to the signal
-# wires. At 1.0 um Metal2 reached only 34.9%, under the global density of Mn.j.
+# Metal fill: Metal1 to Metal5 and their preferred directions. The fill keeps a distance from every shape of
+# its layer, wires and cell pins alike, which the layout settings give for each outline (metal_fill_keep_out):
+# more than MFil.c limits the capacitance that the fill adds to the signal wires.
 METALS = {"Metal1": (8, "x"), "Metal2": (10, "y"), "Metal3": (30, "x"), "Metal4": (50, "y"), "Metal5": (67, "x")}
-METAL_KEEP_OUT = 0.8
+METAL_KEEP_OUT = None
 
 # Rectangles, each polygon of the free space with its own grid: squares first, then bars along the layer's
 # direction and across it, no longer than MFil.a2 and no narrower than MFil.a1, then short bars and squares.
@@ -292,7 +292,8 @@ def densities(layout, top, name, layer, fill):
 
 def work(job):
     """One fill job in its own process: reads the layout, writes its fill to an OASIS file."""
-    name, gds, top_name, folder = job
+    global METAL_KEEP_OUT
+    name, gds, top_name, folder, METAL_KEEP_OUT = job
     start = time.time()
     layout = db.Layout()
     layout.read(gds)
@@ -326,7 +327,19 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--shapes", help="also list the metal fill as rectangles, for an extraction that sees it")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with metal_fill_keep_out")
+    parser.add_argument("--outline", default="requirement")
     arguments = parser.parse_args()
+
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from check_floorplan import read_settings
+    settings = read_settings([arguments.settings], arguments.outline)
+    if "metal_fill_keep_out" not in settings:
+        sys.exit(f"{arguments.settings} sets no metal_fill_keep_out for the {arguments.outline} outline")
+    keep_out = float(settings["metal_fill_keep_out"])
+    if keep_out < RULES["MFil.c"]:
+        sys.exit(f"metal_fill_keep_out {keep_out} um is under MFil.c ({RULES['MFil.c']} um)")
+    print(f"metal fill keeps {keep_out} um from the shapes of its layer ({arguments.outline} outline)")
 
     start = time.time()
     layout = db.Layout()
@@ -344,7 +357,7 @@ def main():
     folder = tempfile.mkdtemp(dir=os.path.dirname(os.path.abspath(arguments.out)))
     try:
         with multiprocessing.Pool(arguments.threads) as pool:
-            results = pool.map(work, [(job, arguments.gds, arguments.top, folder) for job in jobs])
+            results = pool.map(work, [(job, arguments.gds, arguments.top, folder, keep_out) for job in jobs])
         table = []
         for name, path, seconds, rows in results:
             part = db.Layout()

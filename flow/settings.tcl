@@ -20,6 +20,9 @@ switch -- $outline {
         set capture_registers_at_pins 0
         # No power recovery after the setup-margin rounds
         set power_recovery_margin ""
+        # Metal fill 0.8 um from the shapes of its layer, nearly twice MFil.c, for less capacitance on the wires;
+        # at 1.0 um Metal2 reached only 34.9 %, under the global density of Mn.j
+        set metal_fill_keep_out 0.8
     }
     compact {
         # The largest core in whole rows and sites at 1.6:1 whose die stays within 2,658,400 um2: 4,233 sites
@@ -36,6 +39,10 @@ switch -- $outline {
         # The rounds leave this layout 1.45 ns of setup slack but 0.17 mW over the workload power target, so
         # cells with slack to spare are made smaller afterwards, down to 0.5 ns with 25 % more capacitance
         set power_recovery_margin 0.5
+        # The denser wires leave less room for fill: at 0.8 um Metal2 reached 30.1 % and Metal3 31.5 %, under the
+        # 35 % of Mn.j, and at 0.42 um (MFil.c) 36.8 % and 37.8 %. The fill keeps a little more than MFil.c, so
+        # that moving a shape onto the manufacturing grid cannot take it under the rule.
+        set metal_fill_keep_out 0.45
     }
     default {
         error "unknown outline '$outline': requirement or compact"
