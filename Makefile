@@ -442,6 +442,36 @@ worst-paths:
 		|| { cat $(BUILD)/worst_endpoints.rst; exit 1; }
 	@cat $(BUILD)/worst_endpoints.rst
 
+# Both outlines side by side for the release record, from the builds and sign-off runs of make signoff
+.PHONY: outline-tables test-outline-tables
+REQUIREMENT_BUILD ?= build/flow
+COMPACT_BUILD ?= build/flow_compact
+REQUIREMENT_SIGNOFF ?= build/signoff/$(TOP)
+COMPACT_SIGNOFF ?= build/signoff/$(TOP)_compact
+# outline_tables REQUIREMENT_BUILD: the script on that requirement build and the other three folders
+outline_tables = $(PYTHON) flow/compare_outlines.py --requirement-build $(1) --compact-build $(COMPACT_BUILD) \
+	--requirement-signoff $(REQUIREMENT_SIGNOFF) --compact-signoff $(COMPACT_SIGNOFF)
+outline-tables:
+	@mkdir -p build
+	@$(call outline_tables,$(REQUIREMENT_BUILD)) > build/outline_tables.rst || { rm -f build/outline_tables.rst; exit 1; }
+	@cat build/outline_tables.rst
+
+# The tables must fail on a requirement build whose worst endpoint report has lost its hold table. The case is
+# a tree of links to the real build with that one file replaced, so the real outputs must give the tables first.
+OUTLINE_TABLES_CASE := build/outline_tables_case
+test-outline-tables:
+	@$(call outline_tables,$(REQUIREMENT_BUILD)) > /dev/null || { echo "outline tables: no tables from the real outputs"; exit 1; }
+	@rm -rf $(OUTLINE_TABLES_CASE) && mkdir -p $(OUTLINE_TABLES_CASE)
+	@cp -rs $(abspath $(REQUIREMENT_BUILD)) $(OUTLINE_TABLES_CASE)/flow
+	@rm $(OUTLINE_TABLES_CASE)/flow/worst_endpoints.rst
+	@cp tests/cases/outline_tables/worst_endpoints_no_hold.rst $(OUTLINE_TABLES_CASE)/flow/worst_endpoints.rst
+	@status=0; output=$$($(call outline_tables,$(OUTLINE_TABLES_CASE)/flow) 2>&1 > /dev/null) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "outline tables: passed a report without its hold table"; exit 1; \
+	elif echo "$$output" | grep -q "^outline tables: FAIL" && echo "$$output" | grep -q "worst_endpoints.rst: no hold table$$" \
+		&& [ $$(echo "$$output" | grep -c "^  ") -eq 1 ]; then \
+		echo "outline tables: failed as they must: $$(echo "$$output" | grep "no hold table" | sed 's/^ *//')"; \
+	else echo "$$output" | tail -5; echo "outline tables: exit $$status, but not at the missing hold table alone"; exit 1; fi
+
 # The kit's DRC with its extra rules on the final GDS, which the whole run leaves out (about 40 minutes)
 drc-extra: handoff-views
 	signoff run signoff/$(CONFIG)_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_extra_drc
