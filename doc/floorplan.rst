@@ -731,3 +731,17 @@ Their offset is derived again from bank 2's VDD! band, which lies at
 1850.58 to 1889.40 um in the compact outline, so that one VDD strap runs down
 its middle. The other macros take Metal5 straps across their own bands, as
 before.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The first sign-off of the compact layout (run 18) came to 48.369 mW in the
+workload against its target of 48.2 mW, with 1.52 ns of setup slack. Its
+clock tree had 62 more buffers than release 1.2's, and the setup-margin
+rounds had sized 644 cells up where they had 0.39 ns of margin to win. In
+the compact outline, cells on paths with slack to spare are therefore made
+smaller once the rounds are done, judged with 25 % more capacitance on every
+net and kept to at least 0.5 ns there, which leaves the fill margin above
+its target of 0.40 ns. The changes are routed and extracted in the same
+stage. The requirement's outline, at 48.18 mW against 57.0 mW, keeps release
+1.2's layout without this step.

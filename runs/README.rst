@@ -261,9 +261,59 @@ sign-off figure equal run 16's. The sign-off gave SIGNOFF PASS, ``--release``
 gave SIGNOFF PASS with 30 checks and the record compared, and every own
 check passed and failed on its bad inputs. ``make signoff`` took 59 minutes
 and exited 0. Its figures are the ``sfbc_decoder`` rows of
-``signoff.csv``; the ``sfbc_decoder_eco1`` rows are release 1.1's.
+``signoff.csv``. The ``sfbc_decoder_eco1`` rows of release 1.1 were dropped
+in release 1.3, since that configuration is retired.
 
 ``layout.png`` shows the floorplan of the routed layout of release 1.2
 (drawn by the commands of ``make floorplan-picture`` from run 17's DEF): macros
 and their halos, the TopMetal1 and Metal5 straps and the pins, with the
 placed cells dimmed and the signal routes hidden.
+
+Runs C0 to C5 are the trial placements and global routes of the compact
+outline, recorded in ``compact_trials.rst``. C4 fixed its floorplan.
+
+Run 18 is the first sign-off of the compact outline, ``make signoff-outline
+OUTLINE=compact`` in a clone of commit 68fe22f on 8 threads (sign-off on 8
+jobs, the extra DRC rules on 4). It found three faults of the new build
+before the layout's own. The sign-off command never ran, since
+``signoff-outline`` alone had no ``build/signoff`` folder to write its log
+into. The abstract LEF check wanted every south pin on Metal2. The fill
+timing's target test passed its bad input, because 0.5 ns more uncertainty
+left the compact layout at +0.466 ns, above the 0.40 ns target. Commit
+12a1d87 mended all three (the folder is made, the check takes Metal2 or
+Metal4 on the south edge in the compact outline, and the bad input has
+0.8 ns in that outline), and the sign-off ran again on the same build::
+
+    PASS  slack        42 of 42 items passed, 440 s
+    PASS  power        4 of 4 items passed, 866 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 48.369 (at most 48.2)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sfbc_decoder_compact: run once with --record, and commit it
+    SIGNOFF FAIL sfbc_decoder_compact (not signed off): 27 passed; failed: goals, record
+
+The record check has no row before a run with ``--record``, as expected.
+Setup was +1.520 ns and hold +0.093 ns, and the idle power 1.648 mW. The
+workload power missed its target by 0.17 mW. By class against release 1.2
+(the sign-off's instance power):
+
+================= =========== ========= ========
+Class             Release 1.2 Run 18    Change
+================= =========== ========= ========
+Clock buffers     7.438 mW    7.607 mW  +0.169
+Flip-flops        19.600 mW   19.666 mW +0.066
+Other logic       10.531 mW   10.655 mW +0.125
+Repair buffers    1.915 mW    1.795 mW  -0.120
+Decoupling, fill  0.057 mW    0.018 mW  -0.038
+================= =========== ========= ========
+
+The compact tree had 1,841 clock buffers against 1,779, with 602 of its
+leaf nets driven by ``sg13g2_buf_8`` against 412. Two trials that restricted
+the leaf drivers (``sg13g2_buf_2`` and ``sg13g2_buf_4``, then
+``sg13g2_buf_4`` alone) gave 2,434 and 1,981 clock buffers and 0.41 and
+0.47 ns of skew, so they were dropped. The setup-margin rounds had sized 644
+cells up and left 1.45 ns of slack. A power recovery after the rounds,
+limited to 0.5 ns of slack with 25 % more capacitance (commit 9d889a5), gave
+48.067 mW in the sign-off's power check on a trial build, with setup
++1.017 ns in the flow's own timing.
+
