@@ -1,3 +1,3 @@
-# 0.8 ns more setup uncertainty: the compact layout's slack stays positive with the fill's capacitance margin,
+# 0.35 ns more setup uncertainty: the compact layout's slack stays positive with the fill's capacitance margin,
 # but falls below its target of 0.40 ns there
-set_clock_uncertainty -setup 1.06 [get_clocks {clk axil_clk}]
+set_clock_uncertainty -setup 0.61 [get_clocks {clk axil_clk}]
