@@ -331,7 +331,12 @@ grid, and a supply pin that is off its net or cut off from the grid.
 ``flow/check_floorplan.py`` then holds the layout and ``flow/settings.tcl`` to
 the targets of this page: utilization, aspect, macro places and orientations,
 keep-outs, pin edges and layers, the north order, the chains of each domain,
-the scan enable tree and the layers. ``make test-ci-checks`` and
+the scan enable tree and the layers. Since release 1.3 it reads the settings
+of the outline that it checks and also holds the core to whole rows and
+sites, the compact die to 2,658,400 um2, every connected macro pin to a row
+in front of it and every macro read wire to 60 um between the pin and the
+cells on its net, and it reports the starting utilization of both outlines.
+CI runs it, with its bad inputs, on both outlines. ``make test-ci-checks`` and
 ``make test-check-floorplan`` run both on the bad inputs in ``tests/cases/``,
 where each must fail at the check that the case names. In run P both passed
 on the layout and failed on every bad input. In run 10 the floorplan check
@@ -544,8 +549,11 @@ the floorplan check on the final DEF (north pins bit for bit against the
 pin-order file), the core utilization as this page counts it
 (``flow/core_utilization.py``) and the GDS layer check
 (``flow/check_gds_layers.py``: no TopMetal2 shape, and the kit's rule TM2.bR,
-which is met trivially without TopMetal2). ``make test-own-checks`` shows each
-failing on its bad input in ``tests/cases/``.
+which is met trivially without TopMetal2). Since release 1.3 it also lists
+every macro read wire with its routed length and slow-corner capacitance
+(``flow/macro_read_wires.tcl``), which fails on an unrouted one or one over
+the macros' 64 fF. ``make test-own-checks`` shows each failing on its bad
+input in ``tests/cases/``.
 
 =================================== =========================================
 Check                               Result on the final layout, run 10

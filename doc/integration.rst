@@ -6,12 +6,15 @@ with one supply. This page is for the chip team: what the block needs
 around it and what it gives. The ports and registers are in the interface
 page.
 
-The block is delivered as release 1.2. Its function, ports, outline and pins
-are those of releases 1.0 and 1.1, so a chip built around either takes it
-unchanged, but it is a new layout: release 1.2 stops the clock of every part
-of the block that has no work (section "Idle behaviour"), which changed the
-RTL and so the whole flow. Unless a figure names another run, it comes from
-the release 1.2 run (run 17 in ``runs/``).
+The block is delivered as release 1.3, in two outlines built from one
+commit. The requirement's outline is the default. Its function, ports,
+outline, pins and layout are those of release 1.2, which stopped the clock of
+every part of the block that has no work (section "Idle behaviour"). The
+compact outline is the same netlist and pins laid out again in 80 % of the
+die area, for a chip that needs the area (section "Compact outline"). Unless
+a figure names another run or the compact outline, it is the requirement
+outline's and comes from the release 1.2 run (run 17 in ``runs/``), whose
+layout release 1.3 rebuilds exactly.
 
 Views
 -----
@@ -69,6 +72,47 @@ Two points matter when the views are used at the top:
 The slow and fast parasitics are the kit's nominal extraction scaled by 1.12
 and 0.88, as the sign-off extracts them, because the kit ships nominal rules
 only. The SRAM timing rests on the kit's Liberty views of the macros.
+
+Compact outline
+---------------
+
+``make handoff OUTLINE=compact`` writes the same views for the compact
+outline into ``build/flow_compact/final/`` and reads them back with the same
+checks. The block is then 2052.00 x 1292.76 um. It starts at 65.3 %
+utilization, not at the 52 % of requirement 8, by design: the requirement's
+outline is the one that meets requirement 8 and the exit criteria, and the
+compact one is a derivative for a tighter floorplan. Both have the same
+ports on the same edges, the same north order bit for bit, the same modes,
+constraints and port budgets, and the same supply straps on TopMetal1.
+
+=================================== ============================== ==============================
+Item                                Requirement's outline          Compact outline
+=================================== ============================== ==============================
+Die                                 2295.36 x 1447.74 um           2052.00 x 1292.76 um
+Core                                2275.20 x 1425.06 um           2031.84 x 1270.08 um
+North pins (``s_axis_*``,           Metal4, x from 799.20 to       Metal4, x from 798.24 to
+``m_axis_*``)                       1496.16 um, about 5.0 um apart 1253.76 um, about 3.3 um apart
+West pins                           Metal3, y from 233.1 to        Metal3, y from 233.9 to
+                                    1104.2 um                      1059.7 um
+South pins                          Metal2, x from 846.2 to        Metal2 and Metal4 in turn, x
+                                    1449.1 um                      from 846.2 to 1206.2 um
+Supply straps on TopMetal1          30 VDD, 29 VSS                 27 VDD, 26 VSS
+Workload power, typical corner      48.18 mW                       48.07 mW
+Idle power (``make idle-power``)    1.771 mW                       1.648 mW
+Average at the air interface's rate 3.71 mW                        3.59 mW
+Static IR drop, VDD and VSS         0.061 %, 0.059 %               0.046 %, 0.049 %
+Current density, worst ratio        0.170 (Metal1)                 0.122 (Metal1)
+Setup, hold                         +1.181 ns slow, +0.072 ns fast +1.133 ns slow, +0.087 ns fast
+=================================== ============================== ==============================
+
+The compact figures come from run 19 (``runs/``), whose layout the release
+run rebuilds. The pins are placed by the same rules (section "Placement"),
+so the north pins keep their order and only their pitch changes. The south
+pins alternate between Metal2 and Metal4, so the chip must reach them on
+both layers. The compact layout's fill keeps 0.45 um from the wires instead
+of 0.8 um, because its denser wires left Metal2 and Metal3 under the kit's
+global density with the wider keep-out. Its fill margins are given in the
+release record.
 
 Placement
 ---------

@@ -365,6 +365,10 @@ files the rising edges of its gated clock under the instance's path below
 copy that the sign-off's mutant check simulates, and a gate that the counters
 do not find fails the run. The sign-off runs it as ``[[extra_bench]]``, in
 the coverage and mutant checks, and every element is compared with the model.
+Unlike the locked testbench and the one at the air interface's pace, which
+see only the ports, this one looks inside the block: the bound counters read
+the gated clocks, which no port shows. That is a departure from the rule that
+a testbench drives and reads only the ports, taken only for these counts.
 
 ============= ===================================================================================
 Run           What it checks
@@ -650,7 +654,8 @@ The proof of 93 took 40 s. ``make test-mutant-proofs`` runs the script on
 ``tests/cases/mutants/seen/stream_delta_first_cycle.patch``, in which the
 pair's place between two pilots also moves in the first cycle. The induction
 fails there, and pdr found a differing output 19 steps (10 ``clk`` cycles)
-from the start, after about three minutes. Neither target runs in CI.
+from the start, after about three minutes. Neither target runs in CI;
+``make signoff`` runs both.
 
 Four-state check
 ----------------

@@ -37,6 +37,8 @@ C2    Compact, global route        +1.036 ns 0     n/a       46       n/a   n/a 
 C3    Compact, global route        +0.839 ns 0     n/a       40       n/a   n/a            ``compact_trials.rst``
 C4    Compact, routed              +1.454 ns 0     +0.094 ns 17       0     1,159,862 um2  ``compact_trials.rst``
 C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a            ``compact_trials.rst``
+18    Compact sign-off, FAIL power +1.520 ns 0     +0.093 ns 17       0     1,159,862 um2  below
+19    Compact sign-off, no record  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  below
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -316,4 +318,33 @@ cells up and left 1.45 ns of slack. A power recovery after the rounds,
 limited to 0.5 ns of slack with 25 % more capacitance (commit 9d889a5), gave
 48.067 mW in the sign-off's power check on a trial build, with setup
 +1.017 ns in the flow's own timing.
+
+Run 19 is the compact outline's sign-off again after the power recovery,
+``make signoff-outline OUTLINE=compact`` in a clone of commit ea3d561 on 8
+threads, with the testbench of the clock gate edges in both configurations.
+The sign-off passed every check but ``record``, which still had no row::
+
+    PASS  power        4 of 4 items passed, 878 s
+    PASS  gatesim      24 of 24 items passed, 1392 s
+    PASS  mutants      2 of 2 items passed, 1399 s
+    PASS  goals        6 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sfbc_decoder_compact (not signed off): 28 passed; failed: record
+
+Setup was +1.133 ns, hold +0.087 ns, and the workload 48.067 mW. Every own
+check passed on its views and failed on its bad inputs, the idle power was
+1.648 mW with every gate closed, and the fill margins were +0.556 ns with
+25 % more capacitance and +0.964 ns with grounded fill. The extra DRC rules
+passed on the GDS of run 18, whose routing equals run 19's below the fill.
+The density rules on run 18's GDS (run by the same target after the first
+sign-off) failed the global minimum of 35 % on three layers, beside the
+TopMetal2 rule that ``signoff/pending`` lists::
+
+    Metal2 30.2 %, Metal3 31.6 %, Metal5 34.9 % (M2.j, M3.j, M5.j)
+
+The compact routing leaves less room for fill: the fill kept 0.8 um from
+every wire of its layer and added 12.2 % on Metal2 where the requirement's
+outline gets 22.5 %. A trial fill of run 19's GDS at 0.42 um (MFil.c) gave
+36.8, 37.8 and 40.6 %, and at 0.45 um 36.4, 37.6 and 40.4 %. Commit 453ddd4
+makes the keep-out a setting per outline, 0.45 um in the compact one.
 
