@@ -391,29 +391,34 @@ test-current-density:
 		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
 	done
 
-# Sign-off from a clean build, of both outlines side by side: for each, synthesis to the routed layout and its
+# Sign-off from a clean build, of both outlines: for each, synthesis to the routed layout and its
 # views, the sign-off command with the kit's extra DRC rules beside it (they take about 45 minutes on their own),
 # then the project's own checks and simulations on the views, the idle power and the density rules on the
 # filled GDS; beside them, the proofs of the mutants that change no output. Every part runs; any failure fails
 # the target. SIGNOFF_FLAGS go to the sign-off command.
 SIGNOFF_OUT ?= build/signoff/$(CONFIG)
-SIGNOFF_JOBS ?= 4
-EXTRA_DRC_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
+EXTRA_DRC_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUTLINES := requirement compact
 SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
 	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
 .PHONY: signoff-outline
+# The two outlines' flows and views run side by side. Their sign-off runs follow one after the other: both at
+# once, each with its extra DRC rules beside it, took more than the 47 GB of the machine (run 20).
 signoff:
 	rm -rf build/flow build/flow_compact build/signoff
 	@mkdir -p build/signoff
 	@pids=; for outline in $(SIGNOFF_OUTLINES); do \
-		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline > build/signoff/make_$$outline.log 2>&1 & \
+		$(MAKE) --no-print-directory handoff-views OUTLINE=$$outline > build/signoff/views_$$outline.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	$(MAKE) --no-print-directory mutant-proofs test-mutant-proofs > build/signoff/mutant_proofs.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline > build/signoff/make_$$outline.log 2>&1 || status=1; \
+	done; \
 	echo "== mutant proofs"; cat build/signoff/mutant_proofs.log; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 		echo "== outline $$outline"; cat build/signoff/make_$$outline.log; \
