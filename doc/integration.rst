@@ -105,14 +105,15 @@ Current density, worst ratio        0.170 (Metal1)                 0.122 (Metal1
 Setup, hold                         +1.181 ns slow, +0.072 ns fast +1.133 ns slow, +0.087 ns fast
 =================================== ============================== ==============================
 
-The compact figures come from run 19 (``runs/``), whose layout the release
-run rebuilds. The pins are placed by the same rules (section "Placement"),
+The compact figures come from the release run (run 20 in ``runs/``). The pins are placed by the same rules (section "Placement"),
 so the north pins keep their order and only their pitch changes. The south
 pins alternate between Metal2 and Metal4, so the chip must reach them on
 both layers. The compact layout's fill keeps 0.45 um from the wires instead
 of 0.8 um, because its denser wires left Metal2 and Metal3 under the kit's
-global density with the wider keep-out. Its fill margins are given in the
-release record.
+global density with the wider keep-out. Its slow setup slack with the fill
+is +0.556 ns with 25 % more capacitance and +0.844 ns with the fill extracted
+as grounded metal (targets 0.40 and 0.60 ns), and its density after fill is
+in the release record.
 
 Placement
 ---------

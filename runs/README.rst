@@ -39,6 +39,10 @@ C4    Compact, routed              +1.454 ns 0     +0.094 ns 17       0     1,15
 C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a            ``compact_trials.rst``
 18    Compact sign-off, FAIL power +1.520 ns 0     +0.093 ns 17       0     1,159,862 um2  below
 19    Compact sign-off, no record  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  below
+20    Sign-off, PASS, release 1.3  +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_3.rst``
+      (requirement's outline)
+20    Sign-off, PASS, release 1.3  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_3.rst``
+      (compact outline)
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -347,4 +351,18 @@ every wire of its layer and added 12.2 % on Metal2 where the requirement's
 outline gets 22.5 %. A trial fill of run 19's GDS at 0.42 um (MFil.c) gave
 36.8, 37.8 and 40.6 %, and at 0.45 um 36.4, 37.6 and 40.4 %. Commit 453ddd4
 makes the keep-out a setting per outline, 0.45 um in the compact one.
+
+Run 20 is the release 1.3 run, ``make signoff`` with ``--record`` at commit
+0571596 with both outlines side by side, recorded in ``release_1_3.rst``.
+The compact outline passed in full (sign-off, ``--release``, every own check,
+the extra DRC rules and the density rules but TopMetal2). The requirement
+outline's sign-off command ran out of memory beside the other one and was
+run again alone on the same build, where it passed; its layout equals run
+17's. Its figures are the ``sfbc_decoder`` and ``sfbc_decoder_compact`` rows
+of ``signoff.csv``.
+
+``layout_compact.png`` shows the compact outline's routed layout of run 20
+in the same way as ``layout.png`` shows the requirement's (``make
+floorplan-picture OUTLINE=compact``), and ``compact_units.png`` its
+placement with the units marked (trial C4, whose placement run 20 rebuilt).
 

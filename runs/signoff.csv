@@ -14,3 +14,18 @@ sfbc_decoder,setup_slack_ns,1.18098
 sfbc_decoder,synth_cells,57598
 sfbc_decoder,timed_endpoints,40778
 sfbc_decoder,wire_length_um,3.89889e+06
+sfbc_decoder_compact,bench_cycles,14413
+sfbc_decoder_compact,bench_elements_per_kcycle,1000
+sfbc_decoder_compact,bench_input_stall_cycles,0
+sfbc_decoder_compact,cell_area_um2,1.15049e+06
+sfbc_decoder_compact,core_area_um2,2.5806e+06
+sfbc_decoder_compact,die_area_um2,2.65274e+06
+sfbc_decoder_compact,excepted_endpoints,0
+sfbc_decoder_compact,exceptions,4
+sfbc_decoder_compact,hold_slack_ns,0.086622
+sfbc_decoder_compact,period_ns,8.695
+sfbc_decoder_compact,power_mw,48.0669
+sfbc_decoder_compact,setup_slack_ns,1.13341
+sfbc_decoder_compact,synth_cells,57598
+sfbc_decoder_compact,timed_endpoints,40778
+sfbc_decoder_compact,wire_length_um,3.76718e+06
