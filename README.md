@@ -61,7 +61,10 @@ and figures above, with 27 of 30 and 17 of 20 mutants caught. Release 1.1
 [runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release_1.rst](runs/release_1.rst).
 
-Open or not run: the compact outline's global routes keep 17 gcell edges over
+Open or not run: `make signoff` of run 20 exited 1, because the requirement
+outline's sign-off ran out of memory beside the compact one; it was
+completed as above, and the target with the sign-offs one after the other
+has not run as a whole. The compact outline's global routes keep 17 gcell edges over
 their adjusted capacity after global routing, against release 1.0's 4, with
 the tightest area at release 1.0's 92 % and detailed routing clean; six
 trials did not bring it lower (`signoff/pending`,
@@ -82,8 +85,9 @@ never do.
 
 ## Releases
 
-Release 1.3 is commit 0571596; later commits add only run records,
-documents and pictures. `make handoff` writes the requirement outline's
+Release 1.3 is commit 0571596. Later commits add run records, documents
+and pictures, and one change of `make signoff` (commit 5862551), which runs
+the two outlines' sign-offs one after the other and builds the same files. `make handoff` writes the requirement outline's
 views to `build/flow/final/`, and `make handoff OUTLINE=compact` the compact
 outline's to `build/flow_compact/final/`: the filled GDS, the abstract LEF,
 the scan-inserted netlist, Liberty and SPEF for the slow, typical and fast
