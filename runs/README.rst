@@ -43,6 +43,10 @@ C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a 
       (requirement's outline)
 20    Sign-off, PASS, release 1.3  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_3.rst``
       (compact outline)
+21    Sign-off, PASS, release 1.3  +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_3.rst``
+      (requirement's outline)
+21    Sign-off, PASS, release 1.3  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_3.rst``
+      (compact outline)
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -360,6 +364,15 @@ outline's sign-off command ran out of memory beside the other one and was
 run again alone on the same build, where it passed; its layout equals run
 17's. Its figures are the ``sfbc_decoder`` and ``sfbc_decoder_compact`` rows
 of ``signoff.csv``.
+
+Run 21 is ``make signoff`` with ``--record`` in a fresh clone of commit
+eda2de2 beside the locked files, with an empty build folder, on 8 threads:
+the two flows side by side, then each outline's sign-off, extra DRC rules,
+own checks and density rules one after the other. It exited 0 after 119
+minutes, and ``signoff run --release`` then passed on each outline. Its final
+DEF, netlist and SPEF equal run 20's byte for byte in both outlines, its GDS
+record for record but for the dates, and the figures that ``--record``
+wrote left ``signoff.csv`` unchanged.
 
 ``layout_compact.png`` shows the compact outline's routed layout of run 20
 in the same way as ``layout.png`` shows the requirement's (``make

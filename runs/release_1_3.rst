@@ -1,5 +1,5 @@
-Run 20: release 1.3
-===================
+Runs 20 and 21: release 1.3
+===========================
 
 Release 1.3 signs off the block in two outlines from one commit. The
 requirement's outline keeps the function, ports, outline, pins and layout of
@@ -31,8 +31,33 @@ that read the sign-off's reports (current density, worst paths, and the
 workload figure in the idle report), which were run again after it and
 passed. ``signoff run --release`` then ran on each outline. A later commit
 runs the two outlines' sign-offs one after the other in ``make signoff``
-(the flows and views still side by side); that target has not been run as a
-whole since.
+(the flows and views still side by side).
+
+Run 21 is that target, ``make signoff`` with ``--record`` in a fresh clone
+of commit eda2de2 beside the locked files, with an empty build folder, on 8
+threads. It exited 0 after 119 minutes: both flows and views in 11 minutes,
+then the requirement's outline in 57 (sign-off 34 minutes beside its extra
+DRC rules, 51) and the compact outline in 52 (sign-off 27, extra DRC rules
+44). Each sign-off gave SIGNOFF PASS (29 passed), every own check passed on
+the views and failed on its bad inputs, the extra DRC rules passed, and the
+density rules failed only TM2.c. The final DEF, netlist and SPEF of both
+outlines equal run 20's byte for byte and the GDS record for record but for
+its dates, so every figure below, taken from run 20, is run 21's too; the
+figures that ``--record`` wrote left ``signoff.csv`` unchanged. ``signoff run
+--release`` then ran on each outline of run 21's build:
+
+Requirement's outline (``--release``, 6 jobs, 40 minutes)::
+
+    PASS  gatesim      24 of 24 items passed, 2246 s
+    PASS  mutants      2 of 2 items passed, 2372 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sfbc_decoder: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Compact outline (``--release``, 5 jobs, 35 minutes, beside the other)::
+
+    PASS  gatesim      24 of 24 items passed, 1945 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sfbc_decoder_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Sign-off
 --------
@@ -408,8 +433,6 @@ combiner's multipliers in both, fed by the pair channel and sample registers
 Not run
 -------
 
-- ``make signoff`` with the two sign-offs one after the other (the change
-  after run 20) was not run as a whole.
 - The compact global routes' 17 gcell edges over capacity stand in
   ``signoff/pending``; six trials did not reach release 1.0's 4.
 - TopMetal2 density is left to the chip in both outlines (pending).

@@ -20,15 +20,14 @@ gating"). The compact outline is the same netlist, pins and margins laid out
 again in a die of at most 80 % of that area (floorplan page, section
 "Compact outline"). It starts at 65.3 % utilization and so departs from the
 52 % of requirement 8 by design; the requirement's outline is the one that
-meets requirement 8 and the exit criteria. A clean `make signoff` in a fresh
-clone of commit 0571596 (run 20 in [runs/](runs/README.rst)) rebuilt both
-from synthesis side by side. The compact outline's part passed in full. The
-requirement outline's sign-off command was stopped by the kernel for want
-of memory, since both sign-offs and their extra DRC rules ran at once; it
-was run again alone on the same build and gave SIGNOFF PASS, and its own
-checks passed on the same views. Each outline gave SIGNOFF PASS in both
-modes and `signoff run --release` passed on each.
-Every figure below comes from that run; the record is
+meets requirement 8 and the exit criteria. A clean `make signoff` with `--record` in a fresh clone of commit eda2de2
+(run 21 in [runs/](runs/README.rst)) rebuilt both from synthesis and exited
+0 after 119 minutes: each outline gave SIGNOFF PASS in both modes, every own
+check passed and failed on its bad inputs, the extra DRC rules passed, and
+`signoff run --release` then passed on each. Run 21 rebuilt run 20's
+layouts (commit 0571596): the same final DEF, netlist, SPEF and figures,
+and a GDS equal record for record but for its dates.
+Every figure below comes from run 21; the record is
 [runs/release_1_3.rst](runs/release_1_3.rst).
 
 | Target (specification) | Requirement's outline | Compact outline | Source |
@@ -61,10 +60,7 @@ and figures above, with 27 of 30 and 17 of 20 mutants caught. Release 1.1
 [runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release_1.rst](runs/release_1.rst).
 
-Open or not run: `make signoff` of run 20 exited 1, because the requirement
-outline's sign-off ran out of memory beside the compact one; it was
-completed as above, and the target with the sign-offs one after the other
-has not run as a whole. The compact outline's global routes keep 17 gcell edges over
+Open or not run: the compact outline's global routes keep 17 gcell edges over
 their adjusted capacity after global routing, against release 1.0's 4, with
 the tightest area at release 1.0's 92 % and detailed routing clean; six
 trials did not bring it lower (`signoff/pending`,
@@ -85,9 +81,11 @@ never do.
 
 ## Releases
 
-Release 1.3 is commit 0571596. Later commits add run records, documents
-and pictures, and one change of `make signoff` (commit 5862551), which runs
-the two outlines' sign-offs one after the other and builds the same files. `make handoff` writes the requirement outline's
+Release 1.3 is commit eda2de2, on which run 21 ran. Its design, flow and
+checks are those of commit 0571596 (run 20); the one later change of
+`make signoff` (commit 5862551) runs the two outlines' sign-offs one after
+the other and builds the same files. Later commits add run records and
+documents. `make handoff` writes the requirement outline's
 views to `build/flow/final/`, and `make handoff OUTLINE=compact` the compact
 outline's to `build/flow_compact/final/`: the filled GDS, the abstract LEF,
 the scan-inserted netlist, Liberty and SPEF for the slow, typical and fast
@@ -143,9 +141,10 @@ simulation, the supply current density, the idle power and its gate check,
 and the timing with the fill. It then lists the worst setup and hold
 endpoints and runs the kit's density rules. Beside the two outlines it runs
 the proof of the mutant that changes no output and its bad input. It runs
-outside CI. In run 20 it took 77 minutes on 8 threads with both outlines
-side by side, which needed more than the machine's 47 GB; it now runs the
-two sign-offs one after the other, which has not been run as a whole yet.
+outside CI. In run 21 it took 119 minutes on 8 threads: the two flows side by side
+(11 minutes), then the requirement outline's sign-off and checks (57
+minutes) and the compact outline's (52 minutes), one after the other, since
+both at once needed more than the machine's 47 GB (run 20).
 `make outline-tables`
 then writes the release record's tables of both outlines.
 
