@@ -487,6 +487,25 @@ drc-extra: handoff-views
 drc-density: handoff-views
 	signoff run signoff/$(CONFIG)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_density
 
+# The kit's antenna rules with a diode counted only through the layers below each gate (flow/strict_antenna.py
+# says why), on the filled GDS. It takes about 30 minutes on 4 threads and runs outside make signoff.
+.PHONY: antenna-strict test-antenna-strict
+ANTENNA_THREADS ?= 4
+STRICT_ANTENNA = $(KLAYOUT_PYTHON) flow/strict_antenna.py --threads $(ANTENNA_THREADS)
+antenna-strict: $(FINAL)/$(TOP).gds
+	@$(STRICT_ANTENNA) --gds $< --top $(TOP) --out $(BUILD)/strict_antenna
+
+# The check must fail at Ant.b_Metal2 on a load whose driver joins it only on Metal3
+test-antenna-strict:
+	@mkdir -p $(BUILD)/strict_antenna_case
+	@$(KLAYOUT_PYTHON) tests/cases/antenna/make_late_driver.py $(BUILD)/strict_antenna_case/late_driver.gds
+	@status=0; output=$$($(STRICT_ANTENNA) --gds $(BUILD)/strict_antenna_case/late_driver.gds --top late_driver \
+		--out $(BUILD)/strict_antenna_case) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "strict antenna: passed a bad input"; exit 1; \
+	elif echo "$$output" | grep -q "^FAIL strict antenna: .*Ant.b_Metal2 "; then \
+		echo "strict antenna: failed as it must: $$(echo "$$output" | cut -c1-160)"; \
+	else echo "$$output"; echo "strict antenna: exit $$status, but not at Ant.b_Metal2"; exit 1; fi
+
 # Timing with the fill, which the extraction does not see: each corner and mode with the routed parasitics,
 # with every capacitance raised by the margin, and with the fill extracted as grounded metal. The slow corner
 # is held to the release's targets (FILL_MARGIN_TARGET, FILL_GROUNDED_TARGET).
@@ -537,9 +556,10 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
 # CI: the function checks, then the flow to placement with its gates, the tests of those gates, the proof,
-# the early sign-off, the four-state check and the idle check on the RTL with its held-open gates
+# the early sign-off, the four-state check, the idle check on the RTL with its held-open gates and the strict
+# antenna check on its bad input
 CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck \
-	idle-rtl test-idle-rtl ci-compact
+	idle-rtl test-idle-rtl test-antenna-strict ci-compact
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

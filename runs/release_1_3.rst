@@ -430,6 +430,27 @@ cells after the recovery 0.33 mW less. The worst setup paths are the
 combiner's multipliers in both, fed by the pair channel and sample registers
 (R13-3).
 
+Antennas with the diode counted by layer
+----------------------------------------
+
+The kit's antenna deck asks once, with every layer joined, whether a gate's
+net reaches a diffusion, and then holds every layer to the limit with a
+diode (Ant.e, 20,000), so a gate whose driver joins it only through a
+higher metal passes. ``make antenna-strict`` (``flow/strict_antenna.py``)
+runs a run-time variant of the deck that counts a diffusion only through
+the layers up to each one and holds every gate to Ant.b (200). It was run
+after run 21, outside ``make signoff``, on the filled GDS of each outline of
+run 21's build, by the script itself with the target's arguments on 4
+threads::
+
+    requirement: PASS strict antenna: no marker in sfbc_decoder, ... (1867 s)
+    compact:     PASS strict antenna: no marker in sfbc_decoder, ... (1628 s)
+
+Its bad input (``make test-antenna-strict``, two inverters whose load meets
+its driver only on Metal3 after 200 um of Metal2) gives 12 markers from
+Ant.b_Metal2 up; the kit's own deck, run once on the same file outside the target,
+gave none.
+
 Not run
 -------
 

@@ -48,7 +48,7 @@ Every figure below comes from run 21; the record is
 | Global routes no fuller than release 1.0's (92 %, 4 gcell edges over capacity) | 91 %, 7 edges | 92 %, 17 edges (pending) | Global route log, `runs/compact_trials.rst` |
 | Spare groups within about 100 um of every cell, at most 1 % of the cell area | 149 groups, 0.87 % of the cell area, every cell within 99 um | 116 groups, 0.68 %, every cell within 98 um | Spare-cell stage |
 | Port registers near the mean clock arrival | Within 0.133 ns of the mean (window 0.5 ns) | Within 0.111 ns | Sign-off `clocks`, `flow/clock_figures.tcl` |
-| DRC and LVS without waiver, on the filled GDS | 0 markers with the main deck and the extra rules, LVS clean; density met on every layer but TopMetal2 | The same | Sign-off `drc`, `lvs`, `make drc-extra`, `make drc-density` |
+| DRC and LVS without waiver, on the filled GDS | 0 markers with the main deck and the extra rules, LVS clean; density met on every layer but TopMetal2; 0 antenna markers with the diode counted by layer (after run 21) | The same | Sign-off `drc`, `lvs`, `make drc-extra`, `make drc-density`, `make antenna-strict` |
 | Coverage and mutants | 99.65% lines, 98.80% branches with the three testbenches; 30 of 30 and 19 of 20 mutants caught, the survivor proved to change no output | The same | Sign-off `coverage`, `mutants`, `make mutant-proofs` |
 
 Release 1.2 (commit ba4a02d, run 17) had the requirement outline's layout
@@ -118,10 +118,11 @@ coverage, mutants), synthesis through scan stitching with the CI gate on
 constraints, macros and supplies, the floorplan and scan check and the tests
 of both gates on bad inputs, the equivalence proof of the stitched netlist,
 the early sign-off on the placed layout, the four-state check, the idle
-window on the RTL with its bad inputs, and the compact outline through
-placement with its floorplan check, bad inputs and early sign-off. It took
-15 minutes on 4 threads from a clean clone of commit 30b917e, beside a
-sign-off run, and 13 minutes without one (commit 366c116).
+window on the RTL with its bad inputs, the strict antenna check on its bad
+input, and the compact outline through placement with its floorplan check,
+bad inputs and early sign-off. It took 10 minutes on 4 threads from a clean
+clone of commit 70a66d8, beside two antenna probes (12 steps, before the
+antenna check's test joined them), and 13 minutes on commit 366c116.
 
 Every layout target takes `OUTLINE=requirement` (the default) or
 `OUTLINE=compact`, builds into `build/flow/` or `build/flow_compact/`, and
@@ -160,6 +161,7 @@ then writes the release record's tables of both outlines.
 | `make xcheck`, `make scan-sim` | Four-state check, scan shift simulation |
 | `make fill-timing`, `make current-density` | Timing with the fill's capacitance, supply current density |
 | `make drc-density`, `make drc-extra` | The kit's density rules, the kit's extra DRC rules |
+| `make antenna-strict` | The kit's antenna rules with a diode counted only through the layers below each gate, outside `make signoff` (about 30 minutes) |
 
 The build folder `build/` is meant to be a link to a scratch disk; it is
 never committed.
