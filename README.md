@@ -120,9 +120,8 @@ of both gates on bad inputs, the equivalence proof of the stitched netlist,
 the early sign-off on the placed layout, the four-state check, the idle
 window on the RTL with its bad inputs, the strict antenna check on its bad
 input, and the compact outline through placement with its floorplan check,
-bad inputs and early sign-off. It took 10 minutes on 4 threads from a clean
-clone of commit 70a66d8, beside two antenna probes (12 steps, before the
-antenna check's test joined them), and 13 minutes on commit 366c116.
+bad inputs and early sign-off. Its 13 steps took 10 minutes on 4 threads
+from a clean clone of commit ad418f1.
 
 Every layout target takes `OUTLINE=requirement` (the default) or
 `OUTLINE=compact`, builds into `build/flow/` or `build/flow_compact/`, and
