@@ -20,6 +20,20 @@ $(error OUTLINE must be requirement or compact, not '$(OUTLINE)')
 endif
 export FLOW_OUTLINE := $(OUTLINE)
 DESIGN_JSON := design.json
+
+# Layout: the outline's own (base, releases 1.0 to 1.3) or release 1.4's metal-only ECO on it (eco2), whose
+# patched sources, synthesis, layout and views stand in a folder of the base build
+LAYOUT ?= base
+BASE_BUILD := $(BUILD)
+BASE_CONFIG := $(CONFIG)
+ifeq ($(LAYOUT),eco2)
+BUILD := $(BASE_BUILD)/eco2
+CONFIG := $(BASE_CONFIG)_eco2
+ECO2_SRC := $(BUILD)/src
+DESIGN_JSON := $(ECO2_SRC)/design.json
+else ifneq ($(LAYOUT),base)
+$(error LAYOUT must be base or eco2, not '$(LAYOUT)')
+endif
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -48,13 +62,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One layout stage: flow/NAME.tcl, logged to NAME.log in build/flow/logs
+# One layout stage: flow/NAME.tcl, logged to NAME.log in build/flow/logs; a second argument sets its environment
 LOGS := $(BUILD)/logs
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	if $(PLACE_AND_ROUTE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
+	if $(2) $(PLACE_AND_ROUTE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
 		echo "stage $(1): $$(( $$(date +%s) - start )) s"; \
 	else \
 		tail -30 $(LOGS)/$(1).log; echo "stage $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
@@ -62,7 +76,7 @@ define run_stage
 endef
 
 # Synthesis
-$(BUILD)/stamps/synth: FORCE
+$(BUILD)/stamps/synth: $(DESIGN_JSON) FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl $(CONSTRAINTS),$(SYNTHESIZE) $(THREADS))
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth
@@ -86,6 +100,7 @@ $(BUILD)/synth/unit_cells.txt: $(BUILD)/stamps/synth
 
 synth: $(SYNTH_NETLIST) $(BUILD)/synth/unit_cells.txt
 
+ifeq ($(LAYOUT),base)
 # Floorplan: outline, macros and pins; scan flops; power grid
 $(BUILD)/stamps/1_floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/north_pin_order.txt $(FLOW_COMMON),$(PLACE_AND_ROUTE))
@@ -175,6 +190,101 @@ $(BUILD)/stamps/13_final_route: $(BUILD)/12_spares_decap.odb FORCE
 $(BUILD)/13_final_route.odb: $(BUILD)/stamps/13_final_route $(BUILD)/12_spares_decap.odb
 	$(call run_stage,final_route)
 
+endif
+
+ifeq ($(LAYOUT),eco2)
+# Release 1.4: the REVISION register by a metal-only ECO on the routed base layout. The locked sources stay as
+# they are; eco/*.patch change copies of them, which synthesis reads again. flow/eco2_cones.py finds the
+# read-data bits that the new netlist changes and the word that decodes them, flow/eco2_route.tcl maps that
+# decode onto spare gates and routes the changed nets with every other net held, and the routes are spliced
+# into the base DEF. Nothing else of the base layout changes.
+ECO2_PATCHES ?= eco/rtl_revision.patch eco/tb_main.patch eco/tb_gates.patch eco/tb_pace.patch
+ECO2_BENCH_DIRS := tests/gates tests/pace
+ECO2_SOURCES = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(shell find tb $(ECO2_BENCH_DIRS) -type f | sort)
+ECO2_VALUE := 0x104
+BASE_FINAL := $(BASE_BUILD)/final
+
+$(BUILD)/stamps/sources: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(ECO2_PATCHES) eco/make_sources.py,$(ECO2_BENCH_DIRS))
+$(ECO2_SRC)/design.json: $(BUILD)/stamps/sources
+	@$(PYTHON) eco/make_sources.py --design design.json --out $(ECO2_SRC) $(addprefix --bench-dir ,$(ECO2_BENCH_DIRS)) \
+		$(ECO2_PATCHES)
+
+.PHONY: eco2-sources base-views
+eco2-sources: $(ECO2_SRC)/design.json
+
+# The base layout and its views, brought up to date by a make of their own before the ECO reads them
+base-views:
+	@$(MAKE) --no-print-directory LAYOUT=base handoff-views
+
+# The change between the base synthesis and the patched one
+$(BUILD)/stamps/cones: $(SYNTH_NETLIST) FORCE | base-views
+	$(call stamp,$(SYNTH_NETLIST) $(BASE_BUILD)/synth/$(TOP).v flow/eco2_cones.py,$(ECO2_VALUE))
+$(BUILD)/eco2_cones.json: $(BUILD)/stamps/cones
+	@mkdir -p $(BUILD)/logs
+	@$(PYTHON) flow/eco2_cones.py --old $(BASE_BUILD)/synth/$(TOP).v --new $(SYNTH_NETLIST) --value $(ECO2_VALUE) \
+		--json $@ > $(BUILD)/logs/eco2_cones.log 2>&1 || { cat $(BUILD)/logs/eco2_cones.log; exit 1; }
+	@grep -E "^eco cones|changed at" $(BUILD)/logs/eco2_cones.log
+
+# Spare gates and routes of the changed nets, in a scratch session
+ECO2_ROUTE := $(BUILD)/eco2_route
+$(BUILD)/stamps/eco2_route: $(BUILD)/eco2_cones.json FORCE | base-views
+	$(call stamp,$(BASE_FINAL)/$(TOP).def $(BUILD)/eco2_cones.json flow/eco2_route.tcl $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(ECO2_ROUTE)/routed.def: $(BUILD)/stamps/eco2_route
+	@rm -rf $(ECO2_ROUTE)
+	$(call run_stage,eco2_route,ECO2_BASE_DEF=$(BASE_FINAL)/$(TOP).def ECO2_OUT=$(ECO2_ROUTE) ECO2_CONES=$(BUILD)/eco2_cones.json)
+	@grep -E "^(patch point|spare group|eco:|router)" $(LOGS)/eco2_route.log
+
+# The routes spliced into the base DEF, and the layout that the views are made from
+ECO2_BITS = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BUILD)/eco2_cones.json"))["bits"])')
+$(BUILD)/stamps/13_final_route: $(ECO2_ROUTE)/routed.def FORCE
+	$(call stamp,$(BASE_FINAL)/$(TOP).def $(ECO2_ROUTE)/routed.def $(ECO2_ROUTE)/touched_nets.txt flow/eco2_splice.py \
+		flow/eco2_final.tcl flow/eco2_path.tcl flow/routed_timing.tcl flow/scale_spef.py $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+$(BUILD)/13_final_route.odb: $(BUILD)/stamps/13_final_route $(ECO2_ROUTE)/routed.def
+	@$(PYTHON) flow/eco2_splice.py --base $(BASE_FINAL)/$(TOP).def --routed $(ECO2_ROUTE)/routed.def \
+		--nets $(ECO2_ROUTE)/touched_nets.txt --out $(BUILD)/eco2_spliced.def
+	@cp $(BASE_BUILD)/scan_chains.txt $(BUILD)/scan_chains.txt
+	$(call run_stage,eco2_final,ECO2_SPLICED_DEF=$(BUILD)/eco2_spliced.def ECO2_BITS="$(ECO2_BITS)" \
+		ECO2_PATH_REPORT=$(BUILD)/eco2_path.txt)
+	@cat $(BUILD)/eco2_path.txt
+
+# The ECO's start must be release 1.3's layout of its outline: final DEF and netlist equal to those of run 21,
+# since the frozen check compares only with the start rebuilt here
+START_HASHES := runs/release_1_3_layouts.sha256
+# check_start ROOT: the outline's two files under ROOT against the hashes
+define check_start
+	@grep -v '^#' $(START_HASHES) | grep -F " $(notdir $(BASE_BUILD))/final/" > $(BUILD)/start_hashes.txt
+	@[ $$(wc -l < $(BUILD)/start_hashes.txt) -eq 2 ] || { echo "FAIL start: no two hashes for $(notdir $(BASE_BUILD))"; exit 1; }
+	@cd $(1) && sha256sum --check --strict $(abspath $(BUILD))/start_hashes.txt \
+		|| { echo "FAIL start: the rebuilt base layout is not release 1.3's"; exit 1; }
+	@echo "start: the base layout's final DEF and netlist are release 1.3's (run 21)"
+endef
+
+.PHONY: check-start test-check-start
+check-start: base-views
+	$(call check_start,build)
+
+# The check must fail on a copy of the base layout with one row of its DEF moved
+START_CASE := $(BUILD)/start_case
+test-check-start: base-views
+	@rm -rf $(START_CASE) && mkdir -p $(START_CASE)/$(notdir $(BASE_BUILD))/final
+	@sed '0,/^ROW /s/^\(ROW [^ ]* [^ ]* \)\([0-9]*\)/\1999\2/' $(BASE_FINAL)/$(TOP).def > $(START_CASE)/$(notdir $(BASE_BUILD))/final/$(TOP).def
+	@cp $(BASE_FINAL)/$(TOP).v $(START_CASE)/$(notdir $(BASE_BUILD))/final/
+	@if $(MAKE) --no-print-directory check-start-case > $(START_CASE)/check.log 2>&1; then \
+		cat $(START_CASE)/check.log; echo "start: passed a moved row"; exit 1; \
+	elif grep -q "$(TOP).def: FAILED" $(START_CASE)/check.log && grep -q "$(TOP).v: OK" $(START_CASE)/check.log; then \
+		echo "start: failed as it must: $$(grep 'def: FAILED' $(START_CASE)/check.log)"; \
+	else cat $(START_CASE)/check.log; echo "start: the test did not fail at the DEF"; exit 1; fi
+
+.PHONY: check-start-case
+check-start-case:
+	$(call check_start,$(START_CASE))
+
+.PHONY: eco2
+eco2: $(BUILD)/13_final_route.odb
+endif
+
 route: $(BUILD)/13_final_route.odb
 
 LAYOUT_DB := $(BUILD)/13_final_route.odb
@@ -217,13 +327,40 @@ $(BUILD)/$(TOP)_unfilled.gds: $(FINAL)/$(TOP).def flow/stream_gds.py
 # chip. The fill's metal shapes are listed for fill-timing.
 FILL_THREADS ?= 4
 FILL_SHAPES := $(BUILD)/$(TOP)_fill_shapes.txt
+ifeq ($(LAYOUT),base)
 $(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py flow/settings.tcl
 	@echo "fill"
 	@$(KLAYOUT_PYTHON) flow/metal_fill.py --gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) --outline $(OUTLINE) \
 		--shapes $(FILL_SHAPES) > $(LOGS)/metal_fill.log 2>&1 || { tail -20 $(LOGS)/metal_fill.log; exit 1; }
 	@cat $(LOGS)/metal_fill.log
+else
+# The ECO keeps the base layout's fill and draws it again only on the layers that changed, around the new
+# wires; a change on a layer that the ECO must leave alone stops it
+ECO2_FROZEN_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+$(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/eco2_fill.py flow/metal_fill.py flow/settings.tcl \
+		$(BASE_FINAL)/$(TOP).gds $(BASE_BUILD)/$(TOP)_unfilled.gds
+	@echo "fill of the changed layers"
+	@$(KLAYOUT_PYTHON) flow/eco2_fill.py --base-gds $(BASE_FINAL)/$(TOP).gds --base-unfilled $(BASE_BUILD)/$(TOP)_unfilled.gds \
+		--gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) --outline $(OUTLINE) --shapes $(FILL_SHAPES) \
+		--frozen $(ECO2_FROZEN_LAYERS) > $(LOGS)/eco2_fill.log 2>&1 || { tail -20 $(LOGS)/eco2_fill.log; exit 1; }
+	@cat $(LOGS)/eco2_fill.log
+endif
 
 HANDOFF_VIEWS := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
+ifeq ($(LAYOUT),eco2)
+# The ECO's change list for the chip: each spare pin with its net before and after, the nets rerouted with
+# their wire by layer, the masks changed and the free spare groups left near the register block
+HANDOFF_VIEWS += $(FINAL)/$(TOP)_eco2_changes.txt
+$(FINAL)/$(TOP)_eco2_changes.txt: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds flow/eco2_change_list.py
+	@$(PYTHON) flow/eco2_change_list.py --edits $(ECO2_ROUTE)/edits.tsv --groups $(ECO2_ROUTE)/groups.txt \
+		--nets $(ECO2_ROUTE)/touched_nets.txt --base-def $(BASE_FINAL)/$(TOP).def --def $(FINAL)/$(TOP).def \
+		--fill-log $(LOGS)/eco2_fill.log --outline $(OUTLINE) --out $@ > $(LOGS)/eco2_change_list.log \
+		|| { cat $(LOGS)/eco2_change_list.log; exit 1; }
+
+.PHONY: eco2-change-list
+eco2-change-list: $(FINAL)/$(TOP)_eco2_changes.txt
+	@cat $<
+endif
 handoff-views: $(HANDOFF_VIEWS)
 
 # The release's views, read back
@@ -391,11 +528,13 @@ test-current-density:
 		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
 	done
 
-# Sign-off from a clean build, of both outlines: for each, synthesis to the routed layout and its
-# views, the sign-off command with the kit's extra DRC rules beside it (they take about 45 minutes on their own),
-# then the project's own checks and simulations on the views, the idle power and the density rules on the
+# Sign-off from a clean build, of both outlines: for each, synthesis to the routed release 1.3 layout and its
+# views, then release 1.4's ECO on it with the ECO's own views; the sign-off command on the ECO layout with
+# the kit's extra DRC rules and the strict antenna check beside it (about 45 and 30 minutes on their own), then
+# the project's own checks and simulations on the ECO's views, the idle power and the density rules on its
 # filled GDS; beside them, the proofs of the mutants that change no output. Every part runs; any failure fails
-# the target. SIGNOFF_FLAGS go to the sign-off command.
+# the target. SIGNOFF_FLAGS go to the sign-off command. The release 1.3 configurations stay runnable by
+# themselves (make signoff-outline LAYOUT=base).
 SIGNOFF_OUT ?= build/signoff/$(CONFIG)
 SIGNOFF_JOBS ?= 8
 EXTRA_DRC_JOBS ?= 6
@@ -403,6 +542,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUTLINES := requirement compact
 SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
 	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
+ifeq ($(LAYOUT),eco2)
+SIGNOFF_STEPS := check-start test-check-start eco2-change-list $(SIGNOFF_STEPS) test-antenna-strict
+endif
 .PHONY: signoff-outline
 # The two outlines' flows and views run side by side. Their sign-off runs follow one after the other: both at
 # once, each with its extra DRC rules beside it, took more than the 47 GB of the machine (run 20).
@@ -410,14 +552,17 @@ signoff:
 	rm -rf build/flow build/flow_compact build/signoff
 	@mkdir -p build/signoff
 	@pids=; for outline in $(SIGNOFF_OUTLINES); do \
-		$(MAKE) --no-print-directory handoff-views OUTLINE=$$outline > build/signoff/views_$$outline.log 2>&1 & \
+		{ $(MAKE) --no-print-directory handoff-views OUTLINE=$$outline \
+			&& $(MAKE) --no-print-directory handoff-views OUTLINE=$$outline LAYOUT=eco2; } \
+			> build/signoff/views_$$outline.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	$(MAKE) --no-print-directory mutant-proofs test-mutant-proofs > build/signoff/mutant_proofs.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for outline in $(SIGNOFF_OUTLINES); do \
-		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline > build/signoff/make_$$outline.log 2>&1 || status=1; \
+		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline LAYOUT=eco2 > build/signoff/make_$$outline.log 2>&1 \
+			|| status=1; \
 	done; \
 	echo "== mutant proofs"; cat build/signoff/mutant_proofs.log; \
 	for outline in $(SIGNOFF_OUTLINES); do \
@@ -431,6 +576,7 @@ signoff-outline:
 	@status=0; \
 	signoff run signoff/$(CONFIG)_extra_drc.toml --only drc -j $(EXTRA_DRC_JOBS) --out build/signoff/$(CONFIG)_extra_drc \
 		> build/signoff/$(CONFIG)_extra_drc.log 2>&1 & extra=$$!; \
+	$(if $(filter eco2,$(LAYOUT)),$(MAKE) --no-print-directory antenna-strict > build/signoff/$(CONFIG)_antenna_strict.log 2>&1 & antenna=$$!;) \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/$(CONFIG).log 2>&1 \
 		|| status=1; \
 	cat build/signoff/$(CONFIG).log; \
@@ -439,6 +585,8 @@ signoff-outline:
 	done; \
 	wait $$extra || { status=1; echo "signoff: the extra DRC rules failed"; }; \
 	echo "extra DRC rules:"; cat build/signoff/$(CONFIG)_extra_drc.log; \
+	$(if $(filter eco2,$(LAYOUT)),wait $$antenna || { status=1; echo "signoff: the strict antenna check failed"; }; \
+		echo "strict antenna check:"; cat build/signoff/$(CONFIG)_antenna_strict.log;) \
 	exit $$status
 
 # Ten worst setup and hold endpoints of the layout's sign-off run, with their path class
@@ -739,6 +887,14 @@ endef
 
 idle-power: $(FINAL)/$(TOP)_typical.lib
 	$(call idle_run,$(IDLE_OUT),$(FINAL)/$(TOP).v)
+	@echo "with both resets held through the window (no target):"
+	@$(MAKE) --no-print-directory idle-reset-power IDLE_GATES= IDLE_BASELINE_MW= IDLE_CYCLES="$(IDLE_CYCLES) +hold_reset"
+
+# The same window with both resets held low from the start of the drain: the gates stand open in reset, so
+# the report gives the power alone
+.PHONY: idle-reset-power
+idle-reset-power:
+	$(call idle_run,$(IDLE_OUT)_reset,$(FINAL)/$(TOP).v)
 
 # The check must fail on a netlist whose front-end region gate has its enable tied high
 IDLE_TEST_GATE ?= u_front_gate

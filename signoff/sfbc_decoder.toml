@@ -1,5 +1,6 @@
 # Sign-off configuration of the SFBC receive decoder, a flat block with seven SRAM macros
 include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml"]
+design = "design.json"
 
 # The kit's extra DRC rules run on one core and take 40 minutes at this size, so the whole run leaves them
 # to their own run (make drc-extra, signoff/sfbc_decoder_extra_drc.toml); the main deck runs in full

@@ -1,6 +1,5 @@
-# Settings shared by the sign-off configuration of the block and its two DRC runs, each of which names the
-# layout under [files]
-design = "design.json"
+# Settings shared by the sign-off configurations of the block, its ECO layouts and their DRC runs, each of
+# which names its design description and its layout under [files]
 patience = 3
 # The register clock is the core clock divided by two, with rising edges aligned
 related_clocks = [["clk", "axil_clk"]]

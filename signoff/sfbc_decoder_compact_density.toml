@@ -2,6 +2,7 @@
 # OUTLINE=compact. The main deck runs with them; the extra rules have their own run.
 name = "sfbc_decoder_compact-density"
 include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml"]
+design = "design.json"
 
 [decks]
 density = true

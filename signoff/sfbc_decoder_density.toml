@@ -2,6 +2,7 @@
 # with them; the extra rules have their own run (make drc-extra).
 name = "sfbc_decoder-density"
 include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml"]
+design = "design.json"
 
 [decks]
 density = true

@@ -1,6 +1,7 @@
 # The kit's DRC with its extra rules on the final GDS, run alone by make drc-extra
 name = "sfbc_decoder"
 include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/sfbc_decoder.v"
