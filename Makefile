@@ -198,7 +198,7 @@ ifeq ($(LAYOUT),eco2)
 # read-data bits that the new netlist changes and the word that decodes them, flow/eco2_route.tcl maps that
 # decode onto spare gates and routes the changed nets with every other net held, and the routes are spliced
 # into the base DEF. Nothing else of the base layout changes.
-ECO2_PATCHES ?= eco/rtl_revision.patch eco/tb_main.patch eco/tb_gates.patch eco/tb_pace.patch
+ECO2_PATCHES := eco/rtl_revision.patch eco/tb_main.patch eco/tb_gates.patch eco/tb_pace.patch
 ECO2_BENCH_DIRS := tests/gates tests/pace
 ECO2_SOURCES = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	$(shell find tb $(ECO2_BENCH_DIRS) -type f | sort)
@@ -260,6 +260,37 @@ define check_start
 		|| { echo "FAIL start: the rebuilt base layout is not release 1.3's"; exit 1; }
 	@echo "start: the base layout's final DEF and netlist are release 1.3's (run 21)"
 endef
+
+# The patched benches on the patched sources with the simulator, and their bad inputs (tests/eco2/eco2.mk)
+ECO2_TEST_DIR := $(BUILD)/bench
+ECO2_CONFIG := signoff/$(CONFIG).toml
+include tests/eco2/eco2.mk
+eco2-bench test-eco2-bench: $(ECO2_SRC)/design.json
+
+# Sign-off's function checks on the patched design: the benches on the RTL, their coverage and the mutants
+.PHONY: eco2-function base-synth test-eco2-cones
+eco2-function: $(ECO2_SRC)/design.json
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff_function_$(CONFIG) \
+		-j $(THREADS)
+
+base-synth:
+	@$(MAKE) --no-print-directory LAYOUT=base $(BASE_BUILD)/synth/$(TOP).v
+
+# The change derivation must refuse the decode ORed in after the hold mux (R14-1), which changes a held response
+ECO2_CONES_CASE := $(BUILD)/cones_case
+test-eco2-cones: base-synth
+	@rm -rf $(ECO2_CONES_CASE) && mkdir -p $(ECO2_CONES_CASE)
+	@$(PYTHON) eco/make_sources.py --design design.json --out $(ECO2_CONES_CASE)/src eco/rtl_revision.patch \
+		tests/cases/eco2/cones_after_hold.patch > $(ECO2_CONES_CASE)/sources.log
+	@$(SYNTHESIZE) $(ECO2_CONES_CASE)/src/design.json $(ECO2_CONES_CASE)/synth constraints/$(TOP)_func.sdc $(THREADS) \
+		> $(ECO2_CONES_CASE)/synth.log 2>&1 || { tail -20 $(ECO2_CONES_CASE)/synth.log; exit 1; }
+	@if $(PYTHON) flow/eco2_cones.py --old $(BASE_BUILD)/synth/$(TOP).v --new $(ECO2_CONES_CASE)/synth/$(TOP).v \
+		--value $(ECO2_VALUE) --json $(ECO2_CONES_CASE)/cones.json > $(ECO2_CONES_CASE)/cones.log 2>&1; then \
+		echo "eco cones: passed a decode after the hold"; exit 1; \
+	elif grep -q "^FAIL eco cones: u_axil_regs.s_axil_rdata\[2\]: changes outside the decode of word 8 with the handshake" \
+		$(ECO2_CONES_CASE)/cones.log; then \
+		echo "eco cones: failed as it must: $$(grep -m1 '^FAIL' $(ECO2_CONES_CASE)/cones.log | cut -c1-150)"; \
+	else cat $(ECO2_CONES_CASE)/cones.log; echo "eco cones: the test did not fail at the hold"; exit 1; fi
 
 .PHONY: check-start test-check-start
 check-start: base-views
@@ -336,7 +367,7 @@ $(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/metal_fill.py flow/settin
 else
 # The ECO keeps the base layout's fill and draws it again only on the layers that changed, around the new
 # wires; a change on a layer that the ECO must leave alone stops it
-ECO2_FROZEN_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+ECO2_FROZEN_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 $(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/eco2_fill.py flow/metal_fill.py flow/settings.tcl \
 		$(BASE_FINAL)/$(TOP).gds $(BASE_BUILD)/$(TOP)_unfilled.gds
 	@echo "fill of the changed layers"
@@ -543,7 +574,8 @@ SIGNOFF_OUTLINES := requirement compact
 SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
 	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
 ifeq ($(LAYOUT),eco2)
-SIGNOFF_STEPS := check-start test-check-start eco2-change-list $(SIGNOFF_STEPS) test-antenna-strict
+SIGNOFF_STEPS := check-start test-check-start test-eco2-cones test-eco2-bench eco2-change-list $(SIGNOFF_STEPS) \
+	test-antenna-strict
 endif
 .PHONY: signoff-outline
 # The two outlines' flows and views run side by side. Their sign-off runs follow one after the other: both at
@@ -705,11 +737,17 @@ function:
 
 # CI: the function checks, then the flow to placement with its gates, the tests of those gates, the proof,
 # the early sign-off, the four-state check, the idle check on the RTL with its held-open gates and the strict
-# antenna check on its bad input
+# antenna check on its bad input; then release 1.4's patched sources with their function checks and bad inputs
 CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck \
-	idle-rtl test-idle-rtl test-antenna-strict ci-compact
+	idle-rtl test-idle-rtl test-antenna-strict ci-compact ci-eco2
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Release 1.4's patched sources: sign-off's function checks on them, the benches' bad inputs and the change
+# derivation's bad input
+.PHONY: ci-eco2
+ci-eco2:
+	$(MAKE) --no-print-directory eco2-function test-eco2-bench test-eco2-cones LAYOUT=eco2
 
 # The compact outline through placement, with the floorplan check, its bad inputs and the early sign-off
 .PHONY: ci-compact

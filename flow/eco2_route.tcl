@@ -10,7 +10,8 @@ set out $::env(ECO2_OUT)
 set changes [exec python3 -c {import json, sys; c = json.load(open(sys.argv[1])); print("bits", "{" + " ".join(str(b) for b in c["bits"]) + "}", "word_address", c["word_address"])} $::env(ECO2_CONES)]
 file mkdir $out
 
-# The patch routes on Metal1 to Metal3, so that Via3 and every layer above keep their masks
+# The patch routes on Metal1 to Metal3. Via3 and Metal4 still change where a net that the patch touches had
+# wires there, since its old routes go; Via4 and every layer above keep their masks.
 set eco2_routing_layers Metal1-Metal3
 set eco2_top_layer Metal3
 
