@@ -245,6 +245,41 @@ SRAM and cell abstracts and the released layout's scripts and figures.
      - The compact outline is a derivative that departs from the 52 % start by design. The requirement's outline stays the default build that meets requirement 8 and every exit criterion. The README and the integration notes say so.
      - Floorplan check (reports each outline's starting utilization; holds the compact die to 2,658,400 um2 and both outlines to whole rows and sites at 1.6:1)
 
+Release 1.4
+-----------
+
+The plan's section on the revision register by a metal-only ECO was
+reviewed in the same way before the ECO was written. The register
+interface, the resets, scan, the reach of the spare groups, timing, hold,
+antennas and the frozen and equivalence checks were worked through concrete
+cases, and the budgets were recomputed from the kit's cell and technology
+LEF and its slow Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - The plan ORed the decode into the data input of the read-data flops, after their hold multiplexer. A read of ``ID`` is accepted at edge *n*, and ``s_axil_rdata`` becomes 0x53464243. The master holds ``rready`` low for two cycles while ``s_axil_araddr`` already shows 0x20 for its next read. At edge *n* + 1 bits 2 and 8 load Q OR 1, and the held response becomes 0x53464347 before the master takes it. Every register whose bit 2 or 8 reads 0 is corrupted in the same way, and a test that only reads 0x20 to 0x23 does not see it.
+     - High
+     - The decode enters the load side of the hold multiplexer (read select OR decode). Where synthesis merged the two, as here, each of the two bits is loaded by an O21AI whose A1 input is the inverted read-accepted term. Its A2 input takes the load side ANDed with the inverted decode, so the term acts only on an accepted read.
+     - Patched testbenches: every register's response held while ``rready`` is low and ``s_axil_araddr`` shows 0x20 to 0x23, with a bad input that puts the decode after the hold (``make test-eco2-bench LAYOUT=eco2``). The ECO's change derivation refuses a change that shows while no read is accepted, with a bad input of its own (``make test-eco2-cones LAYOUT=eco2``). Sign-off ``equiv`` against the resynthesised netlist and ``rtl`` against the patched RTL.
+   * - R14-2
+     - The plan gave the register domain about 7 ns of setup slack. The path that the patch lengthens starts at ``s_axil_araddr`` and has 7.53 ns (17.39 − 9.6 − 0.26) to reach the read-data flops through the read select. Five or six spare gates of size 1 with 130 to 270 um of wire add roughly 1.5 to 3.5 ns at the slow corner.
+     - Medium
+     - The path is timed, not assumed. Its slack is reported before and after the ECO at each corner.
+     - Sign-off ``slack`` and ``ports`` of each ECO configuration; the ECO path's slack in the release record
+
+The frozen check compares the ECO layout only with the start that make
+rebuilds, so the start is also shown equal to the release 1.3 layout of its
+outline (its final DEF and netlist against those of the release 1.3 run,
+``make check-start``).
+
 Checked and found sound
 -----------------------
 
@@ -264,3 +299,13 @@ densities with fill, the port budgets with registers at the pins and the
 workload power were recomputed and held. No failure could be shown for hold
 at the fast corner, the spare cells' reach or scan shift at 25 MHz; the
 compact layout's sign-off and own checks cover them.
+
+For release 1.4, the spare gates that the patch needs (seven or eight
+two-input gates and two inverters, within three groups at a pitch of
+134 um), hold at the fast corner, where no path gets shorter, and antennas
+without diodes were worked through and held. A gate-side Metal2 run passes
+the antenna rules up to about 215 um, so a longer one needs a layer change
+in the routing. The decode of the 8-bit address matches word 8 alone (0x1C
+and 0x24 do not match). Resets of one domain alone, scan shift, the first
+access after a reset and a read and a write of 0x20 at the same edge held
+too, because the register is a constant.

@@ -6,22 +6,28 @@ with one supply. This page is for the chip team: what the block needs
 around it and what it gives. The ports and registers are in the interface
 page.
 
-The block is delivered as release 1.3, in two outlines built from one
-commit. The requirement's outline is the default. Its function, ports,
-outline, pins and layout are those of release 1.2, which stopped the clock of
-every part of the block that has no work (section "Idle behaviour"). The
-compact outline is the same netlist and pins laid out again in 80 % of the
-die area, for a chip that needs the area (section "Compact outline"). Unless
-a figure names another run or the compact outline, it is the requirement
-outline's and comes from the release 1.2 run (run 17 in ``runs/``), whose
-layout release 1.3 rebuilds exactly.
+The block is delivered as release 1.4, in two outlines built from one
+commit. The requirement's outline is the default. Release 1.4 adds the
+read-only ``REVISION`` register to the release 1.3 layout of each outline by
+a change of the metal and via layers alone, and keeps the boundary, the
+clock trees and every cell of release 1.3 (section "Release 1.4"). The
+function, ports, outline, pins and layout of release 1.3 are those of
+release 1.2, which stopped the clock of every part of the block that has no
+work (section "Idle behaviour"). The compact outline is the same netlist and
+pins laid out again in 80 % of the die area, for a chip that needs the area
+(section "Compact outline"). Unless a figure names another run or the
+compact outline, it is the requirement outline's and comes from the release
+1.2 run (run 17 in ``runs/``), whose layout release 1.3 rebuilds exactly.
+The figures of the release 1.4 layouts are in the release record of release
+1.4.
 
 Views
 -----
 
 ``make handoff`` writes the views of the layout into ``build/flow/final/``
 and then reads them back as the chip would (``make check-views``). A
-mismatch fails the target.
+mismatch fails the target. The views of release 1.4 are made and read back
+in the same way (section "Release 1.4").
 
 =========================================== ============================================ ==========================================
 File                                        Made by                                      Read back with
@@ -334,7 +340,8 @@ and whose outputs are open. The cells are named ``spare_N_nand2``,
 cut from the tie net and wired to the new signals, and its output pin is
 wired to its load, in the metal and via layers alone. There are no spare
 flip-flops. The floorplan page, section "Decoupling and spare cells",
-derives the pitch.
+derives the pitch. Release 1.4 is the first change that uses them (section
+"Release 1.4").
 
 Every free site holds a decoupling cell (67,251 ``sg13g2_decap_8`` and 8,743
 ``sg13g2_decap_4``, 917,595 um2, 56.7 uW of leakage at the typical corner),
@@ -342,6 +349,94 @@ except for gaps of one to three sites, which hold fill cells. They are part
 of the layout and of the netlist that is handed over, and LVS compares
 them. A metal-only change can take a decoupling cell's site only with a
 base-layer change.
+
+Release 1.4
+-----------
+
+Release 1.4 adds one read-only register, ``REVISION`` at byte offset 0x20,
+which names the release of the layout. It reads 0x00000104 in release 1.4,
+with the major number (1) in bits 15:8 and the minor number (4) in bits 7:0.
+Software reads it to tell release 1.4 from the layouts before it, which read
+0 at 0x20, so a 0 there means a release before 1.4. The register is a
+constant and reads the same in the first access after either reset. The
+streams, resets, register access timing, BIST and scan are those of release
+1.3 (interface page, section "Registers").
+
+The change is metal-only. The block's boundary (pins, pin order, outline and
+abstract), its clock trees, its power grid and every cell in its place are
+those of release 1.3, with the fillers, decoupling cells and spare groups.
+A chip that placed release 1.3 therefore takes release 1.4 by its metal masks
+alone. The patch uses eight spare gates from three spare groups: a MUX2 in
+the local group, which is the nearest to the read-data registers and the
+address inputs together, a NOR2, a MUX2 and a NAND2 in the next group toward
+the address inputs, and a NOR2, an inverter, a NAND2 and a MUX2 in a group
+near the second read-data bit. Only the nets that it touches were routed
+again, on Metal1 to Metal3. A few of those nets had Metal4 wires in release
+1.3, which are gone, so the masks that change are those of Metal1 to Metal4
+and Via1 to Via3. Via4 and every layer above it keep their masks, as does
+every base layer. The fill is drawn again only on the changed layers, around
+the changed wires. The scan chains are those of release 1.3, since no flip-flop was
+added.
+
+Views and change list
+~~~~~~~~~~~~~~~~~~~~~
+
+The views of the release 1.4 layouts are those of the base layouts: the
+filled GDS, the abstract LEF, the Liberty and SPEF views of each corner, the
+SDC, the scan-inserted netlist and the pin-order file. They are read back
+with the same checks (section "Views").
+
+=============== ============================================ ==================================
+Outline         Command                                      Views
+=============== ============================================ ==================================
+Requirement's   ``make handoff LAYOUT=eco2``                 ``build/flow/eco2/final/``
+Compact         ``make handoff LAYOUT=eco2 OUTLINE=compact`` ``build/flow_compact/eco2/final/``
+=============== ============================================ ==================================
+
+Beside the views, each folder holds the ECO's change list,
+``sfbc_decoder_eco2_changes.txt``. It gives each spare instance and pin that
+changed, with its net before and after, the nets routed again with their
+wire length on each layer, the masks that changed, and the spare groups
+still free near the register block. ``make eco2-change-list LAYOUT=eco2``
+prints it.
+
+Next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The locked RTL and testbenches stay as they are. A change goes into patches
+in ``eco/`` (``eco/rtl_revision.patch`` holds the register and its value,
+and there is one patch for each of the three testbenches), which make applies to copies of the
+sources in the ECO's build folder. With ``LAYOUT=eco2`` these targets run
+release 1.4's ECO on the rebuilt release 1.3 layout, and each takes
+``OUTLINE=compact`` for the compact outline:
+
+==================================== ================================================
+Target                               Result
+==================================== ================================================
+``make eco2-sources LAYOUT=eco2``    Copies of the sources with the patches applied
+``make eco2 LAYOUT=eco2``            Synthesis of the copies, the read-data bits
+                                     that change, their spare gates and the routes
+                                     of the changed nets, spliced into the start's
+                                     DEF
+``make check-start LAYOUT=eco2``     The start's final DEF and netlist against
+                                     those of release 1.3
+``make handoff LAYOUT=eco2``         Views and change list, read back
+``make signoff-outline LAYOUT=eco2`` Sign-off of the ECO configuration and the own
+                                     checks
+==================================== ================================================
+
+``make signoff`` rebuilds both outlines from synthesis and signs off both
+ECO layouts. A later stepping gets a layout name and build folder of its
+own in the same way (for example ``eco3`` and ``build/flow/eco3/``), with
+its own patches, sign-off configurations and ``[frozen]`` tables, and starts
+from the release 1.4 layout. The next release number goes into the RTL
+patch and into the value against which the change derivation checks the
+bits that change (``ECO2_VALUE`` in the Makefile for release 1.4). A
+read-data bit that goes from 0 to 1 then needs one spare MUX2 from the
+groups that the change list gives as free, since the decode of word 8 (net
+``eco2_decode_n``, active low) can be used again. A bit that goes from 1 to
+0 needs a gate of another kind (specification, section "Revision
+register").
 
 Clocks and resets
 -----------------
@@ -450,3 +545,6 @@ What was not run or rests on an estimate
   the workload case; other settings or a wait in reset change it (section
   "Idle behaviour").
 - There are no spare flip-flops, and none were tried.
+- The ECO's scripts map only read-data bits that go from 0 to 1. A later
+  stepping with a bit that goes from 1 to 0 needs a mapping of its own,
+  which has not been written.

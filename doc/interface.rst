@@ -132,9 +132,9 @@ Registers
 ---------
 
 Byte addresses, 32-bit registers. Bits not listed read 0 and ignore writes.
-Addresses not listed read 0 and ignore writes. Every response is OKAY.
-``wstrb`` selects the bytes written. ``COMMIT`` and the ``BREAK`` clear act
-only when byte 0 is written.
+Addresses 0x24 to 0xFF are not mapped. They read 0 and ignore writes.
+Every response is OKAY. ``wstrb`` selects the bytes written. ``COMMIT`` and
+the ``BREAK`` clear act only when byte 0 is written.
 
 ======= ============ ====== ====== =============== ================================================
 Offset  Name         Bits   Access Reset           Description
@@ -153,10 +153,18 @@ Offset  Name         Bits   Access Reset           Description
                                                    writing 1 or by ``rst_n``
                       1     RO     0               ``SYNCED``: the input follows a subframe
                                                    (0 while discarding)
+0x20    ``REVISION`` 15:8   RO     1               Major number of the layout's release
+                     7:0    RO     4               Minor number of the layout's release
 ======= ============ ====== ====== =============== ================================================
 
 Modulation codes are 0 for QPSK, 1 for 16QAM, 2 for 64QAM and 3 reserved (the
 block is treated as not allocated). The committed set is not readable.
+
+``REVISION`` names the release of the layout and reads 0x00000104 in release
+1.4. It is a constant with no flip-flop behind it, so it reads the same in
+the first access after either reset and while the core is held in reset.
+A write to it changes nothing. A layout before release 1.4 reads 0 at 0x20,
+so software takes a 0 there to mean a release before 1.4.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -170,8 +178,8 @@ read go on side by side.
 
 Address bits 1:0 are not decoded, so an unaligned address reaches the
 register of its word. A write to 0x05, for example, writes ``CELL_ID`` with
-``wstrb`` applied to that register's bytes as given, and a read of 0x1F
-returns ``STATUS``.
+``wstrb`` applied to that register's bytes as given, a read of 0x1F
+returns ``STATUS``, and reads of 0x21 to 0x23 return ``REVISION``.
 
 Once the slave has accepted a write address, ``awready`` stays low until the
 write response has been taken, and the same holds for ``wready`` once it has
@@ -193,6 +201,11 @@ Case                                                      Outcome
 ========================================================= ================================================
 Write and read of one register accepted at the same edge  The read returns the value from before the write
 Read accepted at the edge after a write took effect       The read returns the written value
+Read of 0x20 to 0x23 accepted at the edge at which a      The read returns 0x00000104, and the write
+write to 0x20 takes effect                                changes nothing
+Response held while ``rready`` is low, with the next      The held response does not change. The read
+read address (0x20 to 0x23) already on                    data register loads only at the edge that
+``s_axil_araddr``                                         accepts an address.
 Write of ``COMMIT`` at the edge that accepts symbol 0,     The copy takes the committed set from before the
 subcarrier 0                                               commit. The commit counts from the next subframe.
 Write of a holding register at that edge                   No effect on the copy, which reads the committed

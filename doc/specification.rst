@@ -867,3 +867,42 @@ chips that need the area: a core of 2031.84 x 1270.08 um inside a die of
 65.3 % utilization. It departs from the requirement's 52 % start by design,
 since no outline within 80 % of the die area can start at 52 %. The floorplan
 page, section "Compact outline", derives it.
+
+Release 1.4 keeps the frozen RTL and both outlines. Its one change, the
+``REVISION`` register, is a patch of a copy of the RTL that a metal-only
+ECO puts into the release 1.3 layout of each outline (section "Revision
+register"). The streams, resets, access timing, BIST and scan are those of
+release 1.3.
+
+Revision register
+-----------------
+
+``REVISION`` (interface page, section "Registers") names the release of the
+layout, with the major number in bits 15:8 and the minor number in bits
+7:0, so that software can tell a metal-only stepping from the layout before
+it. In the RTL it is a constant of the register block (``REVISION`` =
+0x0000_0104 in ``axil_regs`` for release 1.4), which the read select returns
+at word 8 (address bits 7:2 equal to 8). Like every register value it
+enters the read-data register through the load side of that register's
+hold multiplexer, at the edge that accepts the address. The decode must
+never act on the flip-flop's data input after the hold multiplexer, because
+a response held while ``rready`` is low would then change whenever
+``s_axil_araddr`` shows 0x20 to 0x23 (design review, R14-1).
+
+The release 1.4 layout gets the register by a metal-only ECO on the release
+1.3 layout. Only the nets that the change touches were routed again, and no
+cell was added, removed, moved or resized. The decode of word 8 and the two
+bits that read 1 (bits 2 and 8) are made of spare gates. The new wires are
+routed on Metal1 to Metal3. Via3 and Metal4 change too, because a few of the
+nets that the patch touches lose their old Metal4 wires. Via4 and every layer
+above, and every base layer, keep their masks.
+
+A later metal-only stepping changes the value in the same way. The next
+release number goes into the RTL patch, and synthesis of the patched RTL
+shows which read-data bits change. A bit that goes from 0 to 1 is an OR of
+the word's decode into that bit's load side, which one spare MUX2 does. A
+bit that goes from 1 to 0 needs a gate of another kind on that bit, also
+taken from the spares. The spare gates that are still free near the
+register block take those bits. The decode of word 8 that release 1.4 built
+(net ``eco2_decode_n``, active low) can be used again, so each bit that
+goes from 0 to 1 needs one spare MUX2.
