@@ -240,14 +240,18 @@ $(ECO2_ROUTE)/routed.def: $(BUILD)/stamps/eco2_route
 ECO2_BITS = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BUILD)/eco2_cones.json"))["bits"])')
 $(BUILD)/stamps/13_final_route: $(ECO2_ROUTE)/routed.def FORCE
 	$(call stamp,$(BASE_FINAL)/$(TOP).def $(ECO2_ROUTE)/routed.def $(ECO2_ROUTE)/touched_nets.txt flow/eco2_splice.py \
-		flow/eco2_final.tcl flow/eco2_path.tcl flow/routed_timing.tcl flow/scale_spef.py $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+		flow/eco2_final.tcl flow/eco2_path.tcl flow/eco2_path_base.tcl flow/routed_timing.tcl flow/scale_spef.py \
+		$(FLOW_COMMON),$(PLACE_AND_ROUTE))
 $(BUILD)/13_final_route.odb: $(BUILD)/stamps/13_final_route $(ECO2_ROUTE)/routed.def
 	@$(PYTHON) flow/eco2_splice.py --base $(BASE_FINAL)/$(TOP).def --routed $(ECO2_ROUTE)/routed.def \
 		--nets $(ECO2_ROUTE)/touched_nets.txt --out $(BUILD)/eco2_spliced.def
 	@cp $(BASE_BUILD)/scan_chains.txt $(BUILD)/scan_chains.txt
 	$(call run_stage,eco2_final,ECO2_SPLICED_DEF=$(BUILD)/eco2_spliced.def ECO2_BITS="$(ECO2_BITS)" \
 		ECO2_PATH_REPORT=$(BUILD)/eco2_path.txt)
-	@cat $(BUILD)/eco2_path.txt
+	$(call run_stage,eco2_path_base,ECO2_BASE_DB=$(BASE_BUILD)/13_final_route.odb ECO2_BITS="$(ECO2_BITS)" \
+		ECO2_PATH_REPORT=$(BUILD)/eco2_path_before.txt)
+	@echo "address paths into the changed bits, before the ECO, then after it:"
+	@cat $(BUILD)/eco2_path_before.txt $(BUILD)/eco2_path.txt | sed 's/^/  /'
 
 # The ECO's start must be release 1.3's layout of its outline: final DEF and netlist equal to those of run 21,
 # since the frozen check compares only with the start rebuilt here
@@ -375,6 +379,22 @@ $(FINAL)/$(TOP).gds: $(BUILD)/$(TOP)_unfilled.gds flow/eco2_fill.py flow/metal_f
 		--gds $< --top $(TOP) --out $@ --threads $(FILL_THREADS) --outline $(OUTLINE) --shapes $(FILL_SHAPES) \
 		--frozen $(ECO2_FROZEN_LAYERS) > $(LOGS)/eco2_fill.log 2>&1 || { tail -20 $(LOGS)/eco2_fill.log; exit 1; }
 	@cat $(LOGS)/eco2_fill.log
+
+# The fill must refuse an ECO layout with a Metal5 wire added, a layer that it must leave alone
+.PHONY: test-eco2-fill
+ECO2_FILL_CASE := $(BUILD)/fill_frozen_case
+test-eco2-fill: $(BUILD)/$(TOP)_unfilled.gds
+	@rm -rf $(ECO2_FILL_CASE) && mkdir -p $(ECO2_FILL_CASE)
+	@$(KLAYOUT_PYTHON) tests/cases/fill/make_frozen_change.py --gds $< --top $(TOP) \
+		--out $(ECO2_FILL_CASE)/$(TOP)_unfilled.gds > $(ECO2_FILL_CASE)/case.log 2>&1 || { cat $(ECO2_FILL_CASE)/case.log; exit 1; }
+	@if $(KLAYOUT_PYTHON) flow/eco2_fill.py --base-gds $(BASE_FINAL)/$(TOP).gds --base-unfilled $(BASE_BUILD)/$(TOP)_unfilled.gds \
+		--gds $(ECO2_FILL_CASE)/$(TOP)_unfilled.gds --top $(TOP) --out $(ECO2_FILL_CASE)/$(TOP).gds --threads $(FILL_THREADS) \
+		--outline $(OUTLINE) --shapes $(ECO2_FILL_CASE)/shapes.txt --frozen $(ECO2_FROZEN_LAYERS) \
+		> $(ECO2_FILL_CASE)/fill.log 2>&1; then \
+		echo "eco fill: passed a wire on a frozen layer"; exit 1; \
+	elif grep -q "^FAIL eco fill: frozen layer Metal5 differs from the base layout" $(ECO2_FILL_CASE)/fill.log; then \
+		echo "eco fill: failed as it must: $$(grep -m1 '^FAIL' $(ECO2_FILL_CASE)/fill.log | cut -c1-140)"; \
+	else tail -5 $(ECO2_FILL_CASE)/fill.log; echo "eco fill: the test did not fail at the frozen layer"; exit 1; fi
 endif
 
 HANDOFF_VIEWS := $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(corner).lib)
@@ -574,8 +594,8 @@ SIGNOFF_OUTLINES := requirement compact
 SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
 	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
 ifeq ($(LAYOUT),eco2)
-SIGNOFF_STEPS := check-start test-check-start test-eco2-cones test-eco2-bench eco2-change-list $(SIGNOFF_STEPS) \
-	test-antenna-strict
+SIGNOFF_STEPS := check-start test-check-start test-eco2-cones test-eco2-bench test-eco2-fill eco2-change-list \
+	$(SIGNOFF_STEPS) test-antenna-strict
 endif
 .PHONY: signoff-outline
 # The two outlines' flows and views run side by side. Their sign-off runs follow one after the other: both at

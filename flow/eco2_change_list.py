@@ -7,6 +7,7 @@ import re
 import sys
 
 WIRE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+GROUP_CELLS = ("nand2", "nor2", "mux2", "inv_a", "inv_b", "buf")
 VIA_LAYERS = {"Via1": ("Metal1", "Metal2"), "Via2": ("Metal2", "Metal3"), "Via3": ("Metal3", "Metal4"),
               "Via4": ("Metal4", "Metal5"), "TopVia1": ("Metal5", "TopMetal1"), "TopVia2": ("TopMetal1", "TopMetal2")}
 
@@ -121,6 +122,11 @@ def main():
     lines += ["", f"Layers changed ({len(changed)} masks): {' '.join(changed)}"]
     frozen = [layer for layer in list(VIA_LAYERS) + list(WIRE_LAYERS) if layer not in changed]
     lines.append(f"Layers unchanged: {' '.join(sorted(frozen))}, and every base layer")
+    lines += ["", "Spare cells left in the groups used"]
+    used_cells = {cell for cell, _, _, _ in edits}
+    for name, (role, x, y) in sorted(used.items()):
+        left = [suffix for suffix in GROUP_CELLS if f"{name}_{suffix}" not in used_cells]
+        lines.append(f"  {name:10s} {' '.join(left) if left else 'none'}")
     lines += ["", "Free spare groups nearest the register block (for the next stepping)"]
     local = next((x, y) for role, x, y in used.values() if role == "local")
     for name, x, y in sorted(free, key=lambda group: math.hypot(group[1] - local[0], group[2] - local[1]))[:6]:

@@ -18,7 +18,22 @@ foreach bit $::env(ECO2_BITS) {
             lappend lines [format "bit %d %s %s slack %.3f ns from %s" $bit $corner $kind $slack $start]
         }
     }
-    report_checks -from [get_ports {s_axil_araddr[*]}] -through $data_pin -path_delay max -scene slow \
+
+    # The new path alone, through the spare gates' decode, where the layout has it
+    set decode [get_nets -quiet eco2_decode_n]
+    foreach corner {slow fast} {
+        foreach {kind delay} {setup max hold min} {
+            if {![llength $decode]} { lappend lines "bit $bit $corner $kind through the spare decode: none"; continue }
+            set paths [find_timing_paths -from [get_ports {s_axil_araddr[*]}] -through $decode -through $data_pin \
+                -path_delay $delay -scene $corner -group_path_count 1]
+            if {![llength $paths]} { stop "bit $bit: no $kind path through the spare decode at the $corner corner" }
+            set path [lindex $paths 0]
+            lappend lines [format "bit %d %s %s through the spare decode slack %.3f ns from %s" $bit $corner $kind \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    set through [expr {[llength $decode] ? [list -through $decode] : {}}]
+    report_checks -from [get_ports {s_axil_araddr[*]}] {*}$through -through $data_pin -path_delay max -scene slow \
         -fields {capacitance slew fanout} -digits 3 > $path_report.bit$bit
 }
 set handle [open $path_report w]
