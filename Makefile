@@ -900,9 +900,16 @@ xcheck:
 	[ $$status -eq 0 ] && [ "$$verdict" = "XCHECK PASS" ]
 
 # Chain lengths come from the stitching's report. SCAN_NETLIST and SCAN_CHAINS take other inputs.
+# The ECO, which stitches nothing, runs its hand-off netlist through the chains of its base.
+ifeq ($(LAYOUT),eco2)
+SCAN_NETLIST ?= $(FINAL)/$(TOP).v
+SCAN_LAYOUT := $(FINAL)/$(TOP).def
+else
 SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
+SCAN_LAYOUT := $(BUILD)/5_scan_stitch.odb
+endif
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
-scan-sim: $(BUILD)/5_scan_stitch.odb
+scan-sim: $(SCAN_LAYOUT)
 	@mkdir -p $(SIM_BUILD)
 	@printf '%s\n' +define+FUNCTIONAL $(SCAN_NETLIST) tests/scan/sfbc_decoder_scan_tb.sv $(SIM_MODELS) > $(SIM_BUILD)/scan.f
 	@lengths=$$(awk '/^chain [0-9]+ / {printf "+length%d=%d ", $$2, $$4}' $(SCAN_CHAINS)); \
