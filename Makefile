@@ -318,6 +318,12 @@ check-start-case:
 
 .PHONY: eco2
 eco2: $(BUILD)/13_final_route.odb
+
+# The ECO's routes as a picture: metal that it added in red and removed in blue, over the other routes
+.PHONY: eco2-picture
+eco2-picture: $(BUILD)/$(TOP)_unfilled.gds flow/eco2_picture.py
+	@$(KLAYOUT_PYTHON) flow/eco2_picture.py --base $(BASE_BUILD)/$(TOP)_unfilled.gds --gds $< --top $(TOP) \
+		--out $(BUILD)/eco2_changes.png 2>&1 | grep -v "^Warning"
 endif
 
 route: $(BUILD)/13_final_route.odb

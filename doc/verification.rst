@@ -391,6 +391,98 @@ Run           What it checks
 
 The two runs take 42,418 ``clk`` cycles and about 1 s of Verilator time.
 
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the read-only ``REVISION`` register at 0x20 (interface
+page, section "Registers"), where the three testbenches above expect 0.
+They stay locked, so their changes are patches that make applies to copies.
+``eco/tb_main.patch`` changes ``tb/sfbc_decoder_tb.sv`` and
+``tb/sfbc_decoder_tb_ports.svh``, and ``eco/tb_gates.patch`` and
+``eco/tb_pace.patch`` change the gates and pace testbenches.
+``eco/make_sources.py`` copies the RTL and the testbench folders to
+``build/flow/eco2/src``, applies these three patches and the RTL patch
+``eco/rtl_revision.patch`` there, and writes a ``design.json`` that names the
+copies. A patch that does not apply exactly stops it. No run was added, and
+the main testbench keeps its twelve runs, the most that the sign-off takes.
+
+The patched main testbench expects 0x00000104 at 0x20 to 0x23 and 0 from
+0x24 up, in its monitor and in its register port model, and adds these
+checks:
+
+============================ =====================================================================
+Run                          Check
+============================ =====================================================================
+Every run                    The first access after power-up, in the first ``axil_clk`` cycle
+                             after the resets, is a read of ``REVISION``. Wherever a run reads
+                             all the registers together, it ends with a read of ``REVISION``,
+                             whose byte address steps from 0x20 to 0x23 from one such read to
+                             the next.
+``reset_core``, seed 2       ``REVISION`` is the first access after ``rst_n`` in mid-traffic.
+                             Seed 1 keeps ``STATUS`` first.
+``reset_axil``               ``REVISION`` is the first access after ``axil_rst_n`` in
+                             mid-traffic.
+``reset_both``               ``REVISION`` is the first access after each of the three pairs of
+                             resets in mid-traffic (on an ``axil_clk`` edge, between two, and in
+                             test mode).
+``registers``                ``REVISION`` from each byte address from 0x20 to 0x23 after reset.
+                             0 at 0x24 to 0x34, 0x3C, 0x80 and 0xFC, and at the addresses one
+                             bit away from 0x20 in bits 2 to 7 (0x24, 0x28, 0x30, 0x60 and
+                             0xA0, while 0x00 reads ``ID``). All ones and all zeros written to
+                             0x20 along with the other registers. Then the held-response test
+                             below, and 16 writes to 0x20 to 0x23, one with each strobe
+                             pattern, of all ones or random data, with address and data up to
+                             two cycles apart in either order. Each is answered OKAY, and the
+                             nine words from 0x00 to 0x20 must read as before.
+``registers``, port model    Each address from 0x20 to 0xFF is written with random data and
+                             read. 0x20 to 0x23 must read ``REVISION``, every address above
+                             them 0, and the registers below 0x20 keep their values.
+============================ =====================================================================
+
+The held-response test covers finding R14-1 (design review, section
+"Release 1.4"). It runs after the zeros have been written, so bits 2 and 8 of
+the holding registers are clear. Each of the 64 word addresses and 0x21 to
+0x23 in turn is read with ``rready`` low, and the value loaded at the
+accepting edge must be the model's (``STATUS`` excepted, which the run does
+not know there). For four ``axil_clk`` cycles ``s_axil_arvalid`` then stays
+low while ``s_axil_araddr`` walks through 0x20 to 0x23, and for two more the
+next read, of ``REVISION``, is offered. At each of these six edges
+``s_axil_rvalid`` must be high and ``s_axil_rdata`` must still hold the
+loaded value. Then ``rready`` rises, and the offered read must be taken and
+answered with 0x00000104.
+
+The gates testbench compares every read with 0x00000104 at 0x20 to 0x23 and
+with 0 from 0x24 up. Each time it reads the registers (after each of the 80
+writes of ``test_mode`` and at the end of ``gates``), it also reads
+``REVISION`` and the word after it, at a byte offset that steps with each
+read answered. The pace testbench expects the same map. Each of its register
+reads adds one of ``REVISION`` at a stepping byte address, ahead of the read
+of a random word from 0x20 to 0xFC that it already had.
+
+``make eco2-bench LAYOUT=eco2`` runs the 24 runs of the three patched
+testbenches on the patched RTL in the simulator of ``tools/tools.mk``
+(``SIMULATE_RUN``), outside the sign-off, which runs the same runs through
+the ECO's configuration.
+
+Run 22 was the first sign-off of the ECO, on the requirement's outline with
+``signoff/sfbc_decoder_eco2.toml`` and every check but the DRC and LVS
+decks. Its checks gave these results, and its mutants are in section
+"Mutants". The ECO of the compact outline gave the same counts, also in
+run 22.
+
+============== ======================================================================
+Check          Run 22
+============== ======================================================================
+``bench``      16 of 16 items
+``coverage``   99.7 % of lines and 98.8 % of branches, by the main testbench alone
+``gatesim``    24 of 24
+``equiv``      6 of 6, against the resynthesised netlist of the patched RTL
+``rtl``        7 of 7, against the patched RTL. 938 of 29,198 compare points rest on
+               20,000 random cycles, as in release 1.3.
+``frozen``     12 of 12, with 0 cells added, removed, moved or resized and 20 nets
+               routed again
+============== ======================================================================
+
 Figures
 -------
 
@@ -430,6 +522,25 @@ Not covered
 - The exactness checks of ``bvalid`` and ``rvalid`` in the register port
   model were not seen to fail on a fault of their own.
 - Timing. The runs are zero-delay RTL with the kit's functional SRAM model.
+- A held response (R14-1) in the gates and pace testbenches. Only the main
+  testbench has the held-response test.
+- The register port model's updated check of 0x20 to 0xFF was not seen to
+  fail on a bad input. On each bad input that runs ``registers``, the run
+  stops at 20 errors before that part starts.
+- A fault of the register block that shows only after ``rst_n`` alone. No
+  such fault can be made, because the core reset reaches that block only
+  through the ``STATUS`` inputs. The check of ``REVISION`` after ``rst_n``
+  alone is therefore seen to fail only on a wrong value
+  (``value_0103.patch`` in ``reset_core``, seed 2).
+- 0x24 in the pace testbench, which reads it only when its random read of an
+  unmapped word lands there.
+- The unit testbench of the register block, ``tb/unit/axil_regs_tb.sv``. It
+  is not patched for release 1.4, and no target runs it.
+- Large cones in the change derivation. ``flow/eco2_cones.py`` evaluates
+  each read-data register's cones over every value of their leaves (at most
+  17 here). Above 20 leaves it falls back to 12,288 sampled vectors, where a
+  pass is evidence, not proof. It also passes a wrong value unless given
+  ``--value``, which make sets to 0x104 (``ECO2_VALUE``).
 
 Checks seen to fail
 -------------------
@@ -522,6 +633,70 @@ enable tied high (``make test-idle-power``), the idle window on the RTL on
 two copies that each hold a region gate open (``make test-idle-rtl``), and
 the four-state check on a BIST select that keeps its power-up value
 (section "Four-state check").
+
+The checks of release 1.4 have bad inputs of their own.
+``tests/cases/eco2/bench_cases.txt`` lists 18 cases over 9 patches of
+``rtl/axil_regs.sv``, each applied after ``eco/rtl_revision.patch``.
+``make test-eco2-bench LAYOUT=eco2`` runs each case's run of a patched
+testbench on its copy in the simulator. A case passes only when that run
+fails and its log holds the text that the case's line gives, and each did.
+
+=============================================== ============================= ==============================
+Fault (patch in ``tests/cases/eco2/``)          Run                           Failure
+=============================================== ============================= ==============================
+Read select of release 1.3, 0 at 0x20           ``workload``                  ``REVISION`` reads 0 in the
+(``no_revision``)                                                             first access after power-up
+Decode ORed in after the hold mux (R14-1,       ``registers``                 Held read of ``ID`` gives
+``decode_after_hold``)                                                        0x53464347
+Value 0x103 (``value_0103``)                    ``registers``                 ``REVISION`` at 0x23 after
+                                                                              reset, the read offered while
+                                                                              a response waits, and
+                                                                              ``REVISION`` read with the
+                                                                              other registers
+Value 0x103 (``value_0103``)                    ``reset_core``, seed 2        First access after ``rst_n``
+                                                                              in mid-traffic
+Value 0x004 (``value_0004``)                    ``test_mode`` (gates),        Read value 0x00000004
+                                                ``register_reset`` (pace)
+Address bits 1:0 decoded, so that only 0x20     ``registers``, ``test_mode``  0 at 0x21
+reads ``REVISION`` (``byte_decoded``)           (gates)
+Address bits 1:0 decoded (``byte_decoded``)     ``register_reset`` (pace)     0 at 0x23
+Address bits 7:3 decoded alone, so that 0x24    ``registers``                 Read of 0x24, and the held
+to 0x27 read ``REVISION`` (``alias_0x24``)                                    read of 0x24 loading
+                                                                              0x00000104
+Address bits 7:3 decoded alone (``alias_0x24``) ``test_mode`` (gates)         Read of 0x24
+A write to 0x20 also writing ``COEFF``          ``registers``                 ``COEFF`` (0x08) changed by a
+(``write_hits_coeff``)                                                        write to ``REVISION``
+``REVISION`` only after the first write since   ``registers``                 ``REVISION`` reads 0 in the
+the register reset (``revision_after_write``)                                 first access after power-up
+``REVISION`` only after the first read since    ``reset_axil``,               ``REVISION`` reads 0 in the
+the register reset (``revision_after_read``)    ``reset_both``                first access after
+                                                                              ``axil_rst_n`` and after both
+                                                                              resets in mid-traffic
+=============================================== ============================= ==============================
+
+The change derivation ``flow/eco2_cones.py`` compares the next-state cones
+of the read-data registers in the base and the patched synthesis, and passes
+only a change that is the old function ORed with the decode of one word
+address and the address handshake. ``make test-eco2-cones LAYOUT=eco2``
+applies ``tests/cases/eco2/cones_after_hold.patch`` after the RTL patch,
+which ORs the decode in after the hold mux, synthesizes that copy and runs
+the script on it. The script must fail at ``u_axil_regs.s_axil_rdata[2]``
+with "changes outside the decode of word 8 with the handshake".
+``tests/cases/eco2/cones_default_arm.patch``, which gives every unlisted
+word the value of ``REVISION``, is a second bad input of the script, and
+no make target runs it.
+
+The ECO's fill must leave the frozen layers alone.
+``make test-eco2-fill LAYOUT=eco2`` adds a Metal5 wire, 0.2 um wide and
+60 um long at the middle of the die, to a copy of the ECO's unfilled layout
+(``tests/cases/fill/make_frozen_change.py``), and the fill refuses it with
+"frozen layer Metal5 differs from the base layout".
+
+``make check-start LAYOUT=eco2`` compares the rebuilt base layout's final
+DEF and netlist with the hashes of release 1.3 in
+``runs/release_1_3_layouts.sha256``. ``make test-check-start LAYOUT=eco2``
+moves the first ROW of a copy of that DEF, and the check must report the
+DEF as differing and the netlist as matching.
 
 Mutants
 -------
@@ -657,6 +832,21 @@ fails there, and pdr found a differing output 19 steps (10 ``clk`` cycles)
 from the start, after about three minutes. Neither target runs in CI;
 ``make signoff`` runs both.
 
+Release 1.4
+~~~~~~~~~~~
+
+The check ran on the patched RTL with the three patched testbenches
+(section "Revision register"). In run 22 it set aside 11 mutants by rule and
+drew others in their place. The main testbench alone caught 86.7 % of the 30
+mutants drawn over all modules and 85.0 % of the 20 drawn in control logic,
+and with the further testbenches 30 of the 30 and 19 of the 20 were caught.
+The one survivor is 93, ``u_sequencer.pair_phase`` stuck at 1 in line 580
+of ``release_sequencer.sv``, in the logic of ``u_sequencer.stream_advance``.
+It is the ``stream_advance`` mutant of release 1.3 above, which
+``make mutant-proofs`` proves on the unpatched RTL to change no output. The
+patches leave ``release_sequencer.sv`` as it is, so the proof holds for the
+patched RTL too.
+
 Four-state check
 ----------------
 
@@ -774,3 +964,9 @@ fail unless their testbench prints its pass line last. ``XCHECK_RTL_DIR``
 runs the four-state check on a copy of the RTL with the same file names, and
 ``SCAN_NETLIST`` and ``SCAN_CHAINS`` give the scan simulation another netlist
 and report.
+
+``ci-eco2``, the 14th and last step of ``make ci``, runs the sign-off's
+function checks (``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants``) on the patched sources of release 1.4
+(``make eco2-function LAYOUT=eco2``), then ``test-eco2-bench`` and
+``test-eco2-cones``.
