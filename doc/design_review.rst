@@ -273,7 +273,7 @@ LEF and its slow Liberty.
      - The plan gave the register domain about 7 ns of setup slack. The path that the patch lengthens starts at ``s_axil_araddr`` and has 7.53 ns (17.39 − 9.6 − 0.26) to reach the read-data flops through the read select. Five or six spare gates of size 1 with 130 to 270 um of wire add roughly 1.5 to 3.5 ns at the slow corner.
      - Medium
      - The path is timed, not assumed. Its slack is reported before and after the ECO at each corner.
-     - Sign-off ``slack`` and ``ports`` of each ECO configuration; the ECO path's slack in the release record
+     - Sign-off ``slack`` and ``sdc`` (the port budgets) of each ECO configuration; the ECO path's slack before and after at each corner (``make eco2 LAYOUT=eco2``) in the release record
 
 The frozen check compares the ECO layout only with the start that make
 rebuilds, so the start is also shown equal to the release 1.3 layout of its
