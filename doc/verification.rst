@@ -468,7 +468,9 @@ Run 22 was the first sign-off of the ECO, on the requirement's outline with
 ``signoff/sfbc_decoder_eco2.toml`` and every check but the DRC and LVS
 decks. Its checks gave these results, and its mutants are in section
 "Mutants". The ECO of the compact outline gave the same counts, also in
-run 22.
+run 22. Run 23, the release run, gave them again in both outlines with the
+DRC and LVS decks as well, where the compact outline's RTL check left 934
+compare points to the random cycles.
 
 ============== ======================================================================
 Check          Run 22

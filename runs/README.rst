@@ -47,6 +47,15 @@ C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a 
       (requirement's outline)
 21    Sign-off, PASS, release 1.3  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_3.rst``
       (compact outline)
+22    ECO sign-off, frozen FAIL    +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_4.rst``
+      then 27 passed, no decks
+      (requirement's outline)
+22    ECO sign-off, 27 passed, no  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_4.rst``
+      decks (compact outline)
+23    ECO sign-off, PASS, release  +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_4.rst``
+      1.4 (requirement's outline)
+23    ECO sign-off, PASS, release  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_4.rst``
+      1.4 (compact outline)
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -373,6 +382,24 @@ minutes, and ``signoff run --release`` then passed on each outline. Its final
 DEF, netlist and SPEF equal run 20's byte for byte in both outlines, its GDS
 record for record but for the dates, and the figures that ``--record``
 wrote left ``signoff.csv`` unchanged.
+
+Run 22 is the first build and sign-off of release 1.4's ECO, on a rebuild of
+release 1.3 in the working build folder, without the DRC and LVS decks. Its
+first sign-off failed the frozen check on Via3 and Metal4, which three
+rerouted nets leave, and passed 27 checks in each outline once the frozen
+layers were Via4 and above (``release_1_4.rst``). Overflow and cell area
+are those of its start.
+
+Run 23 is the release 1.4 run, ``make signoff`` with ``--record`` in a fresh
+clone of commit 7c34371 beside the locked files, with an empty build folder,
+on 8 threads. It rebuilt both release 1.3 layouts, equal to run 21's, applied
+the ECO to each and signed off the ECO layouts with every own check, the
+extra DRC rules, the strict antenna check and the density rules. It exited 0
+after 138 minutes. Its figures are the ``sfbc_decoder_eco2`` and
+``sfbc_decoder_compact_eco2`` rows of ``signoff.csv``. ``eco2_changes.png``
+and ``eco2_changes_compact.png`` show the routes that its ECO added (red)
+and removed (blue) over the other Metal2 and Metal3 routes (``make
+eco2-picture LAYOUT=eco2``).
 
 ``layout_compact.png`` shows the compact outline's routed layout of run 20
 in the same way as ``layout.png`` shows the requirement's (``make
