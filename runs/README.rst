@@ -391,15 +391,21 @@ layers were Via4 and above (``release_1_4.rst``). Overflow and cell area
 are those of its start.
 
 Run 23 is the release 1.4 run, ``make signoff`` with ``--record`` in a fresh
-clone of commit 7c34371 beside the locked files, with an empty build folder,
-on 8 threads. It rebuilt both release 1.3 layouts, equal to run 21's, applied
+clone beside the locked files, with an empty build folder, on 8 threads. It
+started at commit 59698ca. Twenty minutes in, while the first sign-off ran
+and before any density run, the clone was moved to commit 7c34371, which
+adds the ``signoff/pending`` rows for the ECO layouts' TopMetal2 density
+(without them both density runs would have failed on TM2.c, as the start's
+do without theirs), the picture target and documents; no file that builds a
+layout changed. It rebuilt both release 1.3 layouts, equal to run 21's, applied
 the ECO to each and signed off the ECO layouts with every own check, the
 extra DRC rules, the strict antenna check and the density rules. It exited 0
 after 138 minutes. Its figures are the ``sfbc_decoder_eco2`` and
 ``sfbc_decoder_compact_eco2`` rows of ``signoff.csv``. ``eco2_changes.png``
 and ``eco2_changes_compact.png`` show the routes that its ECO added (red)
-and removed (blue) over the other Metal2 and Metal3 routes (``make
-eco2-picture LAYOUT=eco2``).
+and removed (blue) over the other Metal2 and Metal3 routes, drawn from its
+build by the script of ``make eco2-picture LAYOUT=eco2``. ``signoff run
+--release`` then passed on both ECO configurations (31 passed each).
 
 ``layout_compact.png`` shows the compact outline's routed layout of run 20
 in the same way as ``layout.png`` shows the requirement's (``make
