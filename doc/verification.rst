@@ -401,10 +401,11 @@ They stay locked, so their changes are patches that make applies to copies.
 ``tb/sfbc_decoder_tb_ports.svh``, and ``eco/tb_gates.patch`` and
 ``eco/tb_pace.patch`` change the gates and pace testbenches.
 ``eco/make_sources.py`` copies the RTL and the testbench folders to
-``build/flow/eco2/src``, applies these three patches and the RTL patch
-``eco/rtl_revision.patch`` there, and writes a ``design.json`` that names the
-copies. A patch that does not apply exactly stops it. No run was added, and
-the main testbench keeps its twelve runs, the most that the sign-off takes.
+``build/flow/eco2/src``, applies these three patches, the unit testbench's
+patch below and the RTL patch ``eco/rtl_revision.patch`` there, and writes a
+``design.json`` that names the copies. A patch that does not apply exactly
+stops it. No run was added, and the main testbench keeps its twelve runs,
+the most that the sign-off takes.
 
 The patched main testbench expects 0x00000104 at 0x20 to 0x23 and 0 from
 0x24 up, in its monitor and in its register port model, and adds these
@@ -463,6 +464,29 @@ of a random word from 0x20 to 0xFC that it already had.
 testbenches on the patched RTL in the simulator of ``tools/tools.mk``
 (``SIMULATE_RUN``), outside the sign-off, which runs the same runs through
 the ECO's configuration.
+
+The unit testbench of the register block, ``tb/unit/axil_regs_tb.sv``, is
+patched by ``eco/tb_unit_regs.patch``. Its register model reads 0x00000104
+at 0x20 to 0x23 and leaves every register as it was on a write there. A
+directed case runs before the random traffic. ``REVISION`` is the first
+access after reset, then 0x21 to 0x23, 0x24 (0) and 0x1C are read. A read
+of ``ID`` is held with ``rready`` low for three cycles while
+``s_axil_araddr`` shows 0x20, and ``s_axil_rdata`` must not change. All ones
+are then written to 0x20 with every strobe, the response must be OKAY, and
+0x20 to 0x23, the eight words from 0x00 to 0x1C and 0x24 are read again.
+The random traffic must write and read word 8 at least 20 times each. The
+patch also connects ``gate_reset_n``, the port for the clock gates' reset
+that release 1.2 added, to ``reset_n``, which is what the reset
+synchronizer gives outside test mode. The locked testbench lacks that port
+and does not elaborate.
+
+``make eco2-unit-bench LAYOUT=eco2`` runs the patched unit testbench on the
+patched copy of ``axil_regs.sv`` in the simulator (``SIMULATE_RUN``, through
+``tests/eco2/eco2_bench.py --unit``). It passes only when the simulator
+exits 0 and the last line is ``axil_regs_tb: PASS``. The run of 20,000
+cycles takes about a second and made 58 resets, 114 commits, and 564 writes
+and 715 reads of word 8. On sources made without the patch it fails, since
+the testbench does not elaborate.
 
 Run 22 was the first sign-off of the ECO, on the requirement's outline with
 ``signoff/sfbc_decoder_eco2.toml`` and every check but the DRC and LVS
@@ -536,8 +560,11 @@ Not covered
   (``value_0103.patch`` in ``reset_core``, seed 2).
 - 0x24 in the pace testbench, which reads it only when its random read of an
   unmapped word lands there.
-- The unit testbench of the register block, ``tb/unit/axil_regs_tb.sv``. It
-  is not patched for release 1.4, and no target runs it.
+- The unit testbench of the register block in CI and in ``make signoff``.
+  Neither runs ``eco2-unit-bench`` or ``test-eco2-unit-bench``. The
+  testbench also ties ``gate_reset_n`` to ``reset_n``, so test mode, where
+  the two differ, is not run, and the other unit testbenches in
+  ``tb/unit/`` are run by no target.
 - Large cones in the change derivation. ``flow/eco2_cones.py`` evaluates
   each read-data register's cones over every value of their leaves (at most
   17 here). Above 20 leaves it falls back to 12,288 sampled vectors, where a
@@ -675,6 +702,28 @@ the register reset (``revision_after_read``)    ``reset_both``                fi
                                                                               ``axil_rst_n`` and after both
                                                                               resets in mid-traffic
 =============================================== ============================= ==============================
+
+``make test-eco2-unit-bench LAYOUT=eco2`` runs the patched unit testbench
+of the register block on nine of these patches, each applied to a copy of
+the patched ``axil_regs.sv``. ``tests/cases/eco2/unit_cases.txt`` gives the
+text that each failure must print, and each failed with it.
+
+================================================ ===================================================
+Patch in ``tests/cases/eco2/``                   Failure
+================================================ ===================================================
+``no_revision``, ``revision_after_write``,       REVISION at 0x20 in the first access after reset:
+``revision_after_read``                          expected 0x00000104, seen 0x00000000
+``value_0103``                                   The same read, seen 0x00000103
+``value_0004``                                   The same read, seen 0x00000004
+``byte_decoded``                                 REVISION at 0x21 after reset: expected 0x00000104,
+                                                 seen 0x00000000
+``alias_0x24``                                   0x24 after reset: expected 0x00000000, seen
+                                                 0x00000104
+``decode_after_hold``                            held read of 0x00 while araddr shows 0x20: rvalid 1
+                                                 rdata 0x53464347
+``write_hits_coeff``                             0x08 after a write to 0x20: expected 0x00000010,
+                                                 seen 0x0000003f
+================================================ ===================================================
 
 The change derivation ``flow/eco2_cones.py`` compares the next-state cones
 of the read-data registers in the base and the patched synthesis, and passes

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Release 1.4 benches on the patched sources (runs), and on the bad inputs of tests/cases/eco2 (cases)."""
+"""Release 1.4 benches on the patched sources (runs), and on the bad inputs of tests/cases/eco2 (cases).
+With --unit TOP the bench is the unit bench tb/unit/TOP.sv of the patched sources instead."""
 
 import argparse
 import json
@@ -18,22 +19,31 @@ def fail(message):
     sys.exit(1)
 
 
-def benches(src, config):
-    """Every bench top with its files, include folders, defines and plusargs: the main bench from the
-    patched design.json, then the further benches of the sign-off configuration."""
+def benches(src, config, unit):
+    """Every bench top with its files, include folders, defines, plusargs and verdict lines: the main bench
+    from the patched design.json, then the further benches of the sign-off configuration, or the unit bench
+    alone. Each run of the three benches also gets the clock period of the design description."""
     design_path = os.path.join(src, "design.json")
     if not os.path.isfile(design_path):
         fail(f"{design_path} missing: write the patched sources first")
     design = json.load(open(design_path))
-    bench = design["bench"]
-    found = {bench["top"]: {"files": bench["files"], "inc": bench.get("inc", []),
-                            "defines": design.get("defines", []) + bench.get("defines", []),
-                            "plusargs": bench["plusargs"]}}
-    eco_build = os.path.dirname(os.path.normpath(src))
-    for extra in tomllib.load(open(config, "rb")).get("extra_bench", []):
-        files = [path.replace("$eco_build", eco_build) for path in extra["files"]]
-        found[extra["top"]] = {"files": files, "inc": extra.get("inc", []), "defines": extra.get("defines", []),
-                               "plusargs": extra["plusargs"]}
+    if unit:
+        path = os.path.join(src, "tb", "unit", f"{unit}.sv")
+        found = {unit: {"files": [path], "inc": [], "defines": [], "plusargs": [""], "clock": "",
+                        "pass": f"{unit}: PASS", "fail": f"{unit}: FAIL"}}
+    else:
+        bench = design["bench"]
+        clock = f"+period_ns={design['clocks'][0]['period_ns']}"
+        found = {bench["top"]: {"files": bench["files"], "inc": bench.get("inc", []),
+                                "defines": design.get("defines", []) + bench.get("defines", []),
+                                "plusargs": bench["plusargs"], "clock": clock,
+                                "pass": "BENCH PASS", "fail": "BENCH FAIL"}}
+        eco_build = os.path.dirname(os.path.normpath(src))
+        for extra in tomllib.load(open(config, "rb")).get("extra_bench", []):
+            files = [path.replace("$eco_build", eco_build) for path in extra["files"]]
+            found[extra["top"]] = {"files": files, "inc": extra.get("inc", []), "defines": extra.get("defines", []),
+                                   "plusargs": extra["plusargs"], "clock": clock,
+                                   "pass": "BENCH PASS", "fail": "BENCH FAIL"}
     for top, entry in found.items():
         if not entry["plusargs"]:
             fail(f"{top}: no runs")
@@ -54,9 +64,11 @@ def argument_file(path, design, rtl, entry, models):
         handle.write("\n".join(lines) + "\n")
 
 
-def simulate(command, list_path, top, plusargs, period_ns, log_path):
-    """One run; returns (passed, first failure or last line, seconds)."""
-    line = command.replace("{list}", list_path).replace("{top}", top) + f" {plusargs} +period_ns={period_ns}"
+def simulate(command, list_path, top, plusargs, entry, log_path):
+    """One run; returns (passed, first failure or last line, seconds). It passes only with exit 0, the
+    bench's pass line last and no fail line."""
+    line = " ".join(word for word in [command.replace("{list}", list_path).replace("{top}", top), plusargs,
+                                      entry["clock"]] if word)
     start = time.time()
     with open(log_path, "w") as log:
         try:
@@ -66,11 +78,11 @@ def simulate(command, list_path, top, plusargs, period_ns, log_path):
             status = None
     seconds = time.time() - start
     text = open(log_path, errors="replace").read().splitlines()
-    failures = [entry for entry in text if "BENCH FAIL" in entry]
-    last = next((entry for entry in reversed(text) if entry.strip()), "no output")
+    failures = [row for row in text if entry["fail"] in row]
+    last = next((row for row in reversed(text) if row.strip()), "no output")
     if status is None:
         return False, f"stopped after {RUN_LIMIT_S} s", seconds, text
-    passed = status == 0 and last.strip() == "BENCH PASS" and not failures
+    passed = status == 0 and last.strip() == entry["pass"] and not failures
     summary = failures[0] if failures else last
     if not passed and status != 0 and not failures:
         summary = f"exit {status}: {last}"
@@ -90,10 +102,10 @@ def main():
     parser.add_argument("--models", default="")
     parser.add_argument("--simulate", required=True, help="command with {list} and {top} in it")
     parser.add_argument("--cases")
+    parser.add_argument("--unit", help="the unit bench tb/unit/UNIT.sv of the patched sources in place of the three")
     args = parser.parse_args()
 
-    design, found = benches(args.src, args.config)
-    period_ns = design["clocks"][0]["period_ns"]
+    design, found = benches(args.src, args.config, args.unit)
     models = args.models.split()
     for path in models:
         if not os.path.isfile(path):
@@ -107,12 +119,12 @@ def main():
             list_path = os.path.join(args.out, f"{top}.f")
             argument_file(list_path, design, design["files"], entry, models)
             for plusargs in entry["plusargs"]:
-                name = run_name(plusargs)
-                passed, summary, seconds, _ = simulate(args.simulate, list_path, top, plusargs, period_ns,
-                                                       os.path.join(args.out, f"{top}.{name}.log"))
+                name = " ".join(word for word in [top, run_name(plusargs)] if word)
+                passed, summary, seconds, _ = simulate(args.simulate, list_path, top, plusargs, entry,
+                                                       os.path.join(args.out, f"{name.replace(' ', '.')}.log"))
                 count += 1
                 failed += not passed
-                print(f"{top} {name}: {'PASS' if passed else 'FAIL ' + summary} ({seconds:.0f} s)")
+                print(f"{name}: {'PASS' if passed else 'FAIL ' + summary} ({seconds:.0f} s)")
         print(f"eco2 bench: {count - failed} passed, {failed} failed")
         sys.exit(1 if failed or count == 0 else 0)
 
@@ -153,7 +165,7 @@ def main():
             continue
         list_path = os.path.join(case_dir, f"{top}.f")
         argument_file(list_path, design, rtl, found[top], models)
-        passed, summary, seconds, text = simulate(args.simulate, list_path, top, plusargs, period_ns,
+        passed, summary, seconds, text = simulate(args.simulate, list_path, top, plusargs, found[top],
                                                   os.path.join(case_dir, "run.log"))
         hit = next((entry for entry in text if expected in entry), None)
         if passed:
