@@ -20,6 +20,31 @@ $(error OUTLINE must be requirement or compact, not '$(OUTLINE)')
 endif
 export FLOW_OUTLINE := $(OUTLINE)
 DESIGN_JSON := design.json
+FUNC_SDC := constraints/$(TOP)_func.sdc
+
+# Speed grade: the 115 MHz parts (empty, releases 1.0 to 1.4) or release 1.5's 122.88 MHz grade (122m), a layout
+# of its own in the requirement's outline from release 1.4's patched sources, with its own design description and
+# functional constraints, in a build folder of its own
+GRADE ?=
+ifeq ($(GRADE),122m)
+ifneq ($(OUTLINE),requirement)
+$(error GRADE=122m is built in the requirement's outline only)
+endif
+BUILD := build/flow_122m
+CONFIG := $(TOP)_122m
+DESIGN_JSON := design_122m.json
+GRADE_SRC := $(BUILD)/src
+FUNC_SDC := constraints/$(TOP)_122m_func.sdc
+FILL_TARGET_DAMAGE := tests/cases/fill/target_uncertainty_122m.tcl
+# Every signal pin at its place in release 1.4's layout of the requirement's outline (make pin-plan writes it)
+PIN_PLAN := flow/pin_plan_release14.txt
+else ifneq ($(GRADE),)
+$(error GRADE must be empty or 122m, not '$(GRADE)')
+endif
+PIN_PLAN ?=
+export FLOW_GRADE := $(GRADE)
+export FLOW_FUNC_SDC := $(FUNC_SDC)
+export FLOW_PIN_PLAN := $(PIN_PLAN)
 
 # Layout: the outline's own (base, releases 1.0 to 1.3) or release 1.4's metal-only ECO on it (eco2), whose
 # patched sources, synthesis, layout and views stand in a folder of the base build
@@ -27,6 +52,9 @@ LAYOUT ?= base
 BASE_BUILD := $(BUILD)
 BASE_CONFIG := $(CONFIG)
 ifeq ($(LAYOUT),eco2)
+ifneq ($(GRADE),)
+$(error LAYOUT=eco2 is release 1.4's change of a 115 MHz layout, not of GRADE=$(GRADE))
+endif
 BUILD := $(BASE_BUILD)/eco2
 CONFIG := $(BASE_CONFIG)_eco2
 ECO2_SRC := $(BUILD)/src
@@ -41,7 +69,11 @@ export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The 115 MHz layouts hash the three locked files; the grade adds its own functional constraints
+CONSTRAINTS := $(filter-out constraints/$(TOP)_122m_func.sdc,$(wildcard constraints/*.sdc))
+ifneq ($(GRADE),)
+CONSTRAINTS += $(FUNC_SDC)
+endif
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(PNR_HOOKS) $(CONSTRAINTS)
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS := $(foreach cell,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
@@ -75,6 +107,40 @@ define run_stage
 	fi
 endef
 
+# Release 1.4's sources: the locked RTL and benches with the patches of eco/, in copies that eco/make_sources.py
+# makes, so that the locked files stay as they are. The ECO (LAYOUT=eco2) and the 122.88 MHz grade read them.
+ECO2_PATCHES := eco/rtl_revision.patch eco/tb_main.patch eco/tb_gates.patch eco/tb_pace.patch eco/tb_unit_regs.patch
+ECO2_BENCH_DIRS := tests/gates tests/pace
+ECO2_SOURCES = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(shell find tb $(ECO2_BENCH_DIRS) -type f | sort)
+
+ifeq ($(GRADE),122m)
+# The grade's sources are those copies; its design description names them, with the grade's clocks and
+# constraints, and must otherwise equal the copies' own description (flow/check_grade_design.py)
+GRADE_DESIGN_CHECK = $(PYTHON) flow/check_grade_design.py --patched $(GRADE_SRC)/design.json
+$(BUILD)/stamps/sources: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(ECO2_PATCHES) eco/make_sources.py $(DESIGN_JSON) flow/check_grade_design.py,$(ECO2_BENCH_DIRS))
+$(GRADE_SRC)/design.json: $(BUILD)/stamps/sources
+	@$(PYTHON) eco/make_sources.py --design design.json --out $(GRADE_SRC) $(addprefix --bench-dir ,$(ECO2_BENCH_DIRS)) \
+		$(ECO2_PATCHES)
+	@$(GRADE_DESIGN_CHECK) --grade $(DESIGN_JSON) --sdc $(FUNC_SDC) || { rm -f $@; exit 1; }
+
+.PHONY: grade-sources test-grade-design
+grade-sources: $(GRADE_SRC)/design.json
+
+# The check must fail on a grade description that has lost one source and kept the 115 MHz period
+test-grade-design: $(GRADE_SRC)/design.json
+	@status=0; output=$$($(GRADE_DESIGN_CHECK) --grade tests/cases/grade/design_stale.json --sdc $(FUNC_SDC) 2>&1) \
+		|| status=$$?; \
+	if [ $$status -eq 0 ]; then echo "grade design: passed a stale description"; exit 1; \
+	elif echo "$$output" | grep -q "^FAIL grade design: files differ" \
+		&& echo "$$output" | grep -q "^FAIL grade design: clock clk has period 8.695 ns, not 8.138"; then \
+		echo "grade design: failed as it must: $$(echo "$$output" | grep -c '^FAIL') faults, $$(echo "$$output" | head -1)"; \
+	else echo "$$output"; echo "grade design: exit $$status, but not at the files and the period"; exit 1; fi
+
+$(BUILD)/stamps/synth: $(GRADE_SRC)/design.json
+endif
+
 # Synthesis
 $(BUILD)/stamps/synth: $(DESIGN_JSON) FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL) tools/synth.tcl $(CONSTRAINTS),$(SYNTHESIZE) $(THREADS))
@@ -84,7 +150,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	@rm -rf $(BUILD)/synth/stages
 	@echo "synthesis"
 	@start=$$(date +%s); \
-	if $(SYNTHESIZE) $(DESIGN_JSON) $(BUILD)/synth constraints/$(TOP)_func.sdc $(THREADS) > $(BUILD)/logs/synth.log 2>&1; then \
+	if $(SYNTHESIZE) $(DESIGN_JSON) $(BUILD)/synth $(FUNC_SDC) $(THREADS) > $(BUILD)/logs/synth.log 2>&1; then \
 		echo "synthesis: $$(( $$(date +%s) - start )) s"; cat $(BUILD)/synth/cells.txt; \
 	else \
 		tail -30 $(BUILD)/logs/synth.log; exit 1; \
@@ -93,7 +159,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 # Cells of each unit, from a second build that keeps the modules
 $(BUILD)/synth/unit_cells.txt: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth/units $(BUILD)/logs
-	@$(SYNTHESIZE) $(DESIGN_JSON) $(BUILD)/synth/units constraints/$(TOP)_func.sdc $(THREADS) units \
+	@$(SYNTHESIZE) $(DESIGN_JSON) $(BUILD)/synth/units $(FUNC_SDC) $(THREADS) units \
 		> $(BUILD)/logs/synth_units.log 2>&1 || { tail -30 $(BUILD)/logs/synth_units.log; exit 1; }
 	@cp $(BUILD)/synth/units/unit_cells.txt $@
 	@cat $@
@@ -103,7 +169,7 @@ synth: $(SYNTH_NETLIST) $(BUILD)/synth/unit_cells.txt
 ifeq ($(LAYOUT),base)
 # Floorplan: outline, macros and pins; scan flops; power grid
 $(BUILD)/stamps/1_floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/north_pin_order.txt $(FLOW_COMMON),$(PLACE_AND_ROUTE))
+	$(call stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/north_pin_order.txt $(PIN_PLAN) $(FLOW_COMMON),$(PLACE_AND_ROUTE))
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/1_floorplan $(SYNTH_NETLIST)
 	$(call run_stage,floorplan)
 
@@ -198,10 +264,6 @@ ifeq ($(LAYOUT),eco2)
 # read-data bits that the new netlist changes and the word that decodes them, flow/eco2_route.tcl maps that
 # decode onto spare gates and routes the changed nets with every other net held, and the routes are spliced
 # into the base DEF. Nothing else of the base layout changes.
-ECO2_PATCHES := eco/rtl_revision.patch eco/tb_main.patch eco/tb_gates.patch eco/tb_pace.patch
-ECO2_BENCH_DIRS := tests/gates tests/pace
-ECO2_SOURCES = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	$(shell find tb $(ECO2_BENCH_DIRS) -type f | sort)
 ECO2_VALUE := 0x104
 BASE_FINAL := $(BASE_BUILD)/final
 
@@ -330,9 +392,15 @@ route: $(BUILD)/13_final_route.odb
 
 LAYOUT_DB := $(BUILD)/13_final_route.odb
 # Release 1.2's own targets for the slow corner's setup slack with the fill: with 25 % more capacitance, and
-# with the fill extracted as grounded metal
+# with the fill extracted as grounded metal. The 122.88 MHz grade keeps their ratios to its setup margin of
+# 0.75 ns: 50 % and 75 %.
+ifeq ($(GRADE),122m)
+export FILL_MARGIN_TARGET := 0.37
+export FILL_GROUNDED_TARGET := 0.56
+else
 export FILL_MARGIN_TARGET := 0.40
 export FILL_GROUNDED_TARGET := 0.60
+endif
 FILL_DAMAGE := tests/cases/fill/wide_uncertainty.tcl
 
 # Hand-off views: DEF, netlist, abstract LEF, constraints, pin order; Liberty and SPEF at each corner, each
@@ -562,6 +630,71 @@ test-own-checks: handoff-views
 		else echo "macro read wires: failed as it must: $$(grep -m1 'FAIL' $(LOGS)/macro_read_wires_test.log | cut -c1-120)"; fi; \
 	exit $$status
 
+# Path classes: the worst setup path of each class of the 122.88 MHz grade's budget table and each macro's read
+# capture with its clock offset, at the slow corner with scan enable low, on one stage's database (CLASS_STAGE,
+# default the final layout with its slow SPEF; stages up to placement with the placement's estimate)
+.PHONY: path-classes read-offset test-read-offset
+CLASS_STAGE ?= final
+CLASS_SPEF = $(if $(filter final,$(CLASS_STAGE)),$(FINAL)/$(TOP)_slow.spef,$(if $(filter 9_% 10_% 11_% 13_%,$(CLASS_STAGE)),$(BUILD)/$(CLASS_STAGE).slow.spef))
+CLASS_CHECK = CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) $(PLACE_AND_ROUTE) flow/path_classes.tcl
+path-classes:
+	@mkdir -p $(BUILD)/classes
+	@CLASS_OUT=$(BUILD)/classes/$(CLASS_STAGE).tsv $(CLASS_CHECK) > $(LOGS)/path_classes_$(CLASS_STAGE).log 2>&1 \
+		|| { tail -5 $(LOGS)/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@grep -E "^(path classes|class|offset)" $(LOGS)/path_classes_$(CLASS_STAGE).log
+
+# R15-1: every macro's read capture registers clocked at least READ_OFFSET_MIN after its A_CLK at the slow
+# corner, with the derates and the reconvergence credit, on the final layout
+READ_OFFSET_MIN := 0.2
+read-offset: $(FINAL)/$(TOP)_slow.lib
+	@mkdir -p $(BUILD)/classes
+	@status=0; CLASS_MIN_OFFSET=$(READ_OFFSET_MIN) CLASS_OUT=$(BUILD)/classes/read_offset.tsv $(CLASS_CHECK) \
+		> $(LOGS)/read_offset.log 2>&1 || status=1; \
+	grep -E "^(offset|class read|read offset|path classes)" $(LOGS)/read_offset.log || tail -5 $(LOGS)/read_offset.log; \
+	exit $$status
+
+# The check must fail on a copy of the layout whose first bank takes its clock from the leaf of its own capture
+# registers, as a tree without the offset would clock it
+test-read-offset: $(FINAL)/$(TOP)_slow.lib
+	@mkdir -p $(BUILD)/classes
+	@if CHECK_DAMAGE=tests/cases/read_offset/macro_on_leaf.tcl CLASS_MIN_OFFSET=$(READ_OFFSET_MIN) \
+		CLASS_OUT=$(BUILD)/classes/read_offset_test.tsv $(CLASS_CHECK) > $(LOGS)/read_offset_test.log 2>&1; then \
+		grep -E "^(offset|read offset)" $(LOGS)/read_offset_test.log; echo "read offset: passed a bad input"; exit 1; \
+	elif grep -q "^read offset: FAIL .*u_buffer.g_bank\[0\].u_bank.u_macro" $(LOGS)/read_offset_test.log; then \
+		echo "read offset: failed as it must: $$(grep -m1 '^read offset: FAIL' $(LOGS)/read_offset_test.log | cut -c1-150)"; \
+	else tail -5 $(LOGS)/read_offset_test.log; echo "read offset: the test did not fail at the first bank"; exit 1; fi
+
+ifeq ($(GRADE),122m)
+# The pin plan, generated from release 1.4's final DEF in the requirement's outline and committed; the
+# abstract check below shows that the grade's pins came out at those places
+.PHONY: pin-plan
+pin-plan: | release14-views
+	@PIN_PLAN_DEF=build/flow/eco2/final/$(TOP).def PIN_PLAN_OUT=$(PIN_PLAN) $(PLACE_AND_ROUTE) flow/write_pin_plan.tcl \
+		> $(LOGS)/pin_plan.log 2>&1 || { tail -5 $(LOGS)/pin_plan.log; exit 1; }
+	@grep "^pin plan" $(LOGS)/pin_plan.log
+
+# The grade drops into release 1.4's place in the chip: its abstract must equal that of release 1.4's layout in
+# the requirement's outline, built in the same build folder (flow/compare_abstracts.py)
+.PHONY: release14-views check-abstract test-check-abstract
+RELEASE14_LEF := build/flow/eco2/final/$(TOP).lef
+release14-views:
+	@$(MAKE) --no-print-directory GRADE= OUTLINE=requirement LAYOUT=eco2 handoff-views
+ABSTRACT_CHECK = $(PYTHON) flow/compare_abstracts.py --reference $(RELEASE14_LEF)
+check-abstract: $(FINAL)/$(TOP).def | release14-views
+	@$(ABSTRACT_CHECK) --lef $(FINAL)/$(TOP).lef
+
+# The check must fail on a copy of the grade's abstract with one pin moved by one track
+test-check-abstract: $(FINAL)/$(TOP).def | release14-views
+	@mkdir -p $(BUILD)/abstract_case
+	@$(PYTHON) tests/cases/abstract/make_moved_pin.py --lef $(FINAL)/$(TOP).lef --pin 's_axis_tdata[0]' \
+		--out $(BUILD)/abstract_case/$(TOP).lef > /dev/null
+	@status=0; output=$$($(ABSTRACT_CHECK) --lef $(BUILD)/abstract_case/$(TOP).lef) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "abstract: passed a moved pin"; exit 1; \
+	elif [ "$$(echo "$$output" | grep -c '^FAIL')" -eq 1 ] && echo "$$output" | grep -q '^FAIL abstract: pin s_axis_tdata\[0\]: shapes'; then \
+		echo "abstract: failed as it must: $$(echo "$$output" | grep '^FAIL' | cut -c1-150)"; \
+	else echo "$$output" | tail -5; echo "abstract: exit $$status, but not at the moved pin alone"; exit 1; fi
+endif
+
 # Current density of the supply grid against the kit's limits, from the sign-off run's power-grid analysis
 .PHONY: current-density test-current-density
 CURRENT_DENSITY_CHECK = $(PYTHON) flow/check_current_density.py
@@ -585,12 +718,13 @@ test-current-density:
 		echo "$$folder $$options: exit $$status, $$(echo "$$line" | cut -c1-140)"; \
 	done
 
-# Sign-off from a clean build, of both outlines: for each, synthesis to the routed release 1.3 layout and its
-# views, then release 1.4's ECO on it with the ECO's own views; the sign-off command on the ECO layout with
-# the kit's extra DRC rules and the strict antenna check beside it (about 45 and 30 minutes on their own), then
-# the project's own checks and simulations on the ECO's views, the idle power and the density rules on its
-# filled GDS; beside them, the proofs of the mutants that change no output. Every part runs; any failure fails
-# the target. SIGNOFF_FLAGS go to the sign-off command. The release 1.3 configurations stay runnable by
+# Sign-off from a clean build, of both outlines and the 122.88 MHz grade: for each outline, synthesis to the
+# routed release 1.3 layout and its views, then release 1.4's ECO on it with the ECO's own views; the grade's
+# synthesis, layout and views from release 1.4's sources. For each of the three layouts, the sign-off command
+# with the kit's extra DRC rules and the strict antenna check beside it (about 45 and 30 minutes on their own),
+# then the project's own checks and simulations on its views, the idle power and the density rules on its
+# filled GDS; beside the flows, the proofs of the mutants that change no output. Every part runs; any failure
+# fails the target. SIGNOFF_FLAGS go to the sign-off command. The release 1.3 configurations stay runnable by
 # themselves (make signoff-outline LAYOUT=base).
 SIGNOFF_OUT ?= build/signoff/$(CONFIG)
 SIGNOFF_JOBS ?= 8
@@ -598,20 +732,31 @@ EXTRA_DRC_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUTLINES := requirement compact
 SIGNOFF_STEPS := check-views test-views own-checks test-own-checks xcheck scan-sim current-density test-current-density \
-	worst-paths idle-power test-idle-power fill-timing test-fill-timing drc-density
+	worst-paths idle-power test-idle-power fill-timing test-fill-timing
+# The density rules run beside the steps, once the sign-off run has ended, as make drc-density runs them
+DENSITY_DRC_JOBS ?= 4
 ifeq ($(LAYOUT),eco2)
-SIGNOFF_STEPS := check-start test-check-start test-eco2-cones test-eco2-bench test-eco2-fill eco2-change-list \
+SIGNOFF_STEPS := check-start test-check-start test-eco2-cones test-eco2-bench eco2-unit-bench test-eco2-unit-bench \
+	test-eco2-fill eco2-change-list \
 	$(SIGNOFF_STEPS) test-antenna-strict
 endif
+ifeq ($(GRADE),122m)
+SIGNOFF_STEPS := test-grade-design check-abstract test-check-abstract $(SIGNOFF_STEPS) path-classes read-offset \
+	test-read-offset test-antenna-strict
+endif
+# The strict antenna check runs beside the sign-off for the layouts that make signoff releases
+STRICT_ANTENNA_BESIDE := $(if $(filter eco2,$(LAYOUT))$(GRADE),1)
 .PHONY: signoff-outline
-# The two outlines' flows and views run side by side. Their sign-off runs follow one after the other: both at
-# once, each with its extra DRC rules beside it, took more than the 47 GB of the machine (run 20).
+# The two outlines' flows and views run side by side, the grade's after those of the requirement's outline. The
+# three sign-off runs follow one after the other: two at once, each with its extra DRC rules beside it, took more
+# than the 47 GB of the machine (run 20).
 signoff:
-	rm -rf build/flow build/flow_compact build/signoff
+	rm -rf build/flow build/flow_compact build/flow_122m build/signoff
 	@mkdir -p build/signoff
 	@pids=; for outline in $(SIGNOFF_OUTLINES); do \
 		{ $(MAKE) --no-print-directory handoff-views OUTLINE=$$outline \
-			&& $(MAKE) --no-print-directory handoff-views OUTLINE=$$outline LAYOUT=eco2; } \
+			&& $(MAKE) --no-print-directory handoff-views OUTLINE=$$outline LAYOUT=eco2 \
+			&& if [ $$outline = requirement ]; then $(MAKE) --no-print-directory handoff-views GRADE=122m; fi; } \
 			> build/signoff/views_$$outline.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
@@ -622,11 +767,13 @@ signoff:
 		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline LAYOUT=eco2 > build/signoff/make_$$outline.log 2>&1 \
 			|| status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-outline GRADE=122m > build/signoff/make_122m.log 2>&1 || status=1; \
 	echo "== mutant proofs"; cat build/signoff/mutant_proofs.log; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 		echo "== outline $$outline"; cat build/signoff/make_$$outline.log; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "signoff: an outline failed"; fi; exit $$status
+	echo "== grade 122m"; cat build/signoff/make_122m.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: a layout failed"; fi; exit $$status
 
 signoff-outline:
 	$(MAKE) handoff-views
@@ -634,16 +781,19 @@ signoff-outline:
 	@status=0; \
 	signoff run signoff/$(CONFIG)_extra_drc.toml --only drc -j $(EXTRA_DRC_JOBS) --out build/signoff/$(CONFIG)_extra_drc \
 		> build/signoff/$(CONFIG)_extra_drc.log 2>&1 & extra=$$!; \
-	$(if $(filter eco2,$(LAYOUT)),$(MAKE) --no-print-directory antenna-strict > build/signoff/$(CONFIG)_antenna_strict.log 2>&1 & antenna=$$!;) \
+	$(if $(STRICT_ANTENNA_BESIDE),$(MAKE) --no-print-directory antenna-strict > build/signoff/$(CONFIG)_antenna_strict.log 2>&1 & antenna=$$!;) \
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/$(CONFIG).log 2>&1 \
 		|| status=1; \
 	cat build/signoff/$(CONFIG).log; \
+	$(DENSITY_DRC) -j $(DENSITY_DRC_JOBS) > build/signoff/$(CONFIG)_density.log 2>&1 & density=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
+	wait $$density || { status=1; echo "signoff: the density rules failed"; }; \
+	echo "density rules:"; cat build/signoff/$(CONFIG)_density.log; \
 	wait $$extra || { status=1; echo "signoff: the extra DRC rules failed"; }; \
 	echo "extra DRC rules:"; cat build/signoff/$(CONFIG)_extra_drc.log; \
-	$(if $(filter eco2,$(LAYOUT)),wait $$antenna || { status=1; echo "signoff: the strict antenna check failed"; }; \
+	$(if $(STRICT_ANTENNA_BESIDE),wait $$antenna || { status=1; echo "signoff: the strict antenna check failed"; }; \
 		echo "strict antenna check:"; cat build/signoff/$(CONFIG)_antenna_strict.log;) \
 	exit $$status
 
@@ -690,8 +840,9 @@ drc-extra: handoff-views
 # The kit's density rules on the filled GDS. TopMetal2 is left to the chip, so its global density rule (TM2.c)
 # fails here, and signoff/pending lists it.
 .PHONY: drc-density fill-timing
+DENSITY_DRC = signoff run signoff/$(CONFIG)_density.toml --only drc --out build/signoff/$(CONFIG)_density
 drc-density: handoff-views
-	signoff run signoff/$(CONFIG)_density.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(CONFIG)_density
+	$(DENSITY_DRC) -j $(SIGNOFF_JOBS)
 
 # The kit's antenna rules with a diode counted only through the layers below each gate (flow/strict_antenna.py
 # says why), on the filled GDS. It takes about 30 minutes on 4 threads and runs outside make signoff.
@@ -715,11 +866,16 @@ test-antenna-strict:
 # Timing with the fill, which the extraction does not see: each corner and mode with the routed parasitics,
 # with every capacitance raised by the margin, and with the fill extracted as grounded metal. The slow corner
 # is held to the release's targets (FILL_MARGIN_TARGET, FILL_GROUNDED_TARGET).
+# The four sessions run side by side, and their reports follow in order.
 fill-timing: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
-	@status=0; for corner in slow fast; do for mode in func shift; do \
+	@pids=; for corner in slow fast; do for mode in func shift; do \
 		log=$(LOGS)/fill_timing_$${corner}_$$mode.log; \
-		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) FILL_TIMING_OUT=$(BUILD)/fill_timing \
-			$(PLACE_AND_ROUTE) flow/fill_timing.tcl > $$log 2>&1 || status=1; \
+		FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SHAPES=$(FILL_SHAPES) FILL_TIMING_OUT=$(BUILD)/fill_timing/$${corner}_$$mode \
+			$(PLACE_AND_ROUTE) flow/fill_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do for mode in func shift; do \
+		log=$(LOGS)/fill_timing_$${corner}_$$mode.log; \
 		grep -E "^(fill timing|grounded fill)" $$log || tail -5 $$log; \
 	done; done; exit $$status
 
@@ -763,17 +919,25 @@ function:
 
 # CI: the function checks, then the flow to placement with its gates, the tests of those gates, the proof,
 # the early sign-off, the four-state check, the idle check on the RTL with its held-open gates and the strict
-# antenna check on its bad input; then release 1.4's patched sources with their function checks and bad inputs
+# antenna check on its bad input; then release 1.4's patched sources with their function checks and bad inputs,
+# and the 122.88 MHz grade through placement
 CI_STEPS := model-check function ci-flow test-check-floorplan test-ci-checks equivalence test-open-value early xcheck \
-	idle-rtl test-idle-rtl test-antenna-strict ci-compact ci-eco2
+	idle-rtl test-idle-rtl test-antenna-strict ci-compact ci-eco2 ci-grade
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Release 1.4's patched sources: sign-off's function checks on them, the benches' bad inputs and the change
-# derivation's bad input
+# The 122.88 MHz grade through placement, with its design description's check and bad input, the floorplan
+# check with its bad inputs and the early sign-off
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory test-grade-design ci-flow test-check-floorplan early GRADE=122m
+
+# Release 1.4's patched sources: sign-off's function checks on them, the benches' bad inputs, the register
+# block's patched unit bench with its bad inputs and the change derivation's bad input
 .PHONY: ci-eco2
 ci-eco2:
-	$(MAKE) --no-print-directory eco2-function test-eco2-bench test-eco2-cones LAYOUT=eco2
+	$(MAKE) --no-print-directory eco2-function test-eco2-bench eco2-unit-bench test-eco2-unit-bench test-eco2-cones \
+		LAYOUT=eco2
 
 # The compact outline through placement, with the floorplan check, its bad inputs and the early sign-off
 .PHONY: ci-compact

@@ -5,6 +5,9 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set build $::env(FLOW_BUILD)
 set design sfbc_decoder
+# Functional constraints: the 115 MHz parts' locked file, or a speed grade's own (FLOW_FUNC_SDC)
+set func_sdc [expr {[info exists ::env(FLOW_FUNC_SDC)] && $::env(FLOW_FUNC_SDC) ne "" ?
+    $::env(FLOW_FUNC_SDC) : "constraints/${design}_func.sdc"}]
 
 source flow/settings.tcl
 
@@ -51,9 +54,9 @@ proc read_sdc_checked {file} {
 
 # Functional constraints with scan enable left free, so that repair sees the scan paths
 proc read_constraints {} {
-    global design
+    global func_sdc
     set ::flow_scan_enable_free 1
-    read_sdc_checked constraints/${design}_func.sdc
+    read_sdc_checked $func_sdc
     source $::platform/setRC.tcl
 }
 

@@ -28,7 +28,7 @@ foreach cell $macro_cells { read_liberty $sram_views/lib/${cell}_$macros.lib }
 source flow/layout_views.tcl
 read_db $layout_db
 set ::clock_tree_built 1
-read_sdc_checked constraints/${design}_$mode.sdc
+read_sdc_checked [expr {$mode eq "func" ? $func_sdc : "constraints/${design}_$mode.sdc"}]
 
 # Bad cases for the test of this check damage the timing here
 if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }

@@ -13,7 +13,7 @@ write_abstract_lef -bloat_occupied_layers $final/$design.lef
 
 # Functional constraints as the layout meets them: propagated clocks, port delays from the mean arrival, scan
 # enable held low
-read_sdc_checked constraints/${design}_func.sdc
+read_sdc_checked $func_sdc
 write_sdc -no_timestamp $final/$design.sdc
 
 file copy -force $pin_order_file $final/${design}_north_pins.txt

@@ -247,6 +247,37 @@ set_io_pin_constraint -pin_names $west_pins -region left:$west_y0-$west_y1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x0-$south_x1
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -exclude right:* -exclude top:*
 
+# A layout that must fit another's place in the chip takes every signal pin from that layout's pin plan
+# (flow/write_pin_plan.tcl): the same layer and rectangle, whatever the pin placer chose for its own netlist
+if {[info exists ::env(FLOW_PIN_PLAN)] && $::env(FLOW_PIN_PLAN) ne ""} {
+    set tech [[ord::get_db] getTech]
+    set planned {}
+    set handle [open $::env(FLOW_PIN_PLAN)]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        if {[llength $line] != 6} { stop "pin plan: unparsed line '$line'" }
+        lassign $line name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { stop "pin plan: no port $name in the netlist" }
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL"} { stop "pin plan: no layer $layer" }
+        set old [$bterm getBPins]
+        if {[llength $old] != 1} { stop "pin plan: port $name has [llength $old] placed pins, not one" }
+        set status [[lindex $old 0] getPlacementStatus]
+        odb::dbBPin_destroy [lindex $old 0]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $tech_layer $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus $status
+        dict set planned $name 1
+    }
+    close $handle
+    set unplanned [lmap bterm [$block getBTerms] {
+        expr {[[$bterm getNet] isSpecial] || [dict exists $planned [$bterm getName]] ? [continue] : [$bterm getName]}
+    }]
+    if {[llength $unplanned]} { stop "pin plan: no place for [join [lrange $unplanned 0 9] {, }]" }
+    puts "pin plan: [dict size $planned] pins at the places of $::env(FLOW_PIN_PLAN)"
+}
+
 puts [format "outline %s: core %.2f x %.2f um, die %.2f x %.2f um" $outline_source $core_width $core_height $die_width $die_height]
 puts [format "cells %.0f um2, macros %.0f um2, utilization %.1f %%" $cell_area $macro_area \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

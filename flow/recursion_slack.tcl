@@ -7,7 +7,7 @@ foreach cell $macro_cells { read_liberty $sram_views/lib/${cell}_slow_1p08V_125C
 source flow/layout_views.tcl
 read_db $layout_db
 set ::clock_tree_built 1
-read_sdc_checked constraints/${design}_func.sdc
+read_sdc_checked $func_sdc
 read_spef $final/${design}_slow.spef
 
 # Bad cases for the test of this check damage the timing here

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_corner_views
 read_db $build/10_eco.odb
 set ::flow_scan_enable_free 0
-read_sdc_checked constraints/${design}_func.sdc
+read_sdc_checked $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $routing_layers

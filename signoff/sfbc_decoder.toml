@@ -1,5 +1,6 @@
 # Sign-off configuration of the SFBC receive decoder, a flat block with seven SRAM macros
-include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml"]
+include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml",
+           "signoff/sfbc_decoder_modes.toml"]
 design = "design.json"
 
 # The kit's extra DRC rules run on one core and take 40 minutes at this size, so the whole run leaves them

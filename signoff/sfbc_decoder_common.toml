@@ -1,17 +1,9 @@
-# Settings shared by the sign-off configurations of the block, its ECO layouts and their DRC runs, each of
-# which names its design description and its layout under [files]
+# Settings shared by the sign-off configurations of the block, its ECO layouts, its 122.88 MHz grade and their
+# DRC runs, each of which names its design description and its layout under [files] and includes the modes of
+# its clocks (signoff/sfbc_decoder_modes.toml at 115 MHz)
 patience = 3
 # The register clock is the core clock divided by two, with rising edges aligned
 related_clocks = [["clk", "axil_clk"]]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/sfbc_decoder_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sfbc_decoder_shift.sdc"]
 
 # Memories
 [[macro]]

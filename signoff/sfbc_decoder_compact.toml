@@ -1,6 +1,7 @@
 # Sign-off configuration of the SFBC receive decoder in the compact outline: the same RTL, constraints and
 # benches as the requirement's outline, laid out in at most 80 % of its die
-include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml"]
+include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml",
+           "signoff/sfbc_decoder_modes.toml"]
 design = "design.json"
 
 # The kit's extra DRC rules have their own run (make drc-extra OUTLINE=compact)

@@ -1,7 +1,8 @@
 # Sign-off configuration of release 1.4 in the compact outline: the REVISION register put into the routed
-# release 1.3 layout by a metal-only ECO on spare gates (flow/eco2_patch.tcl). The RTL and benches are the
+# release 1.3 layout by a metal-only ECO on spare gates (flow/eco2_route.tcl). The RTL and benches are the
 # locked ones with the patches of eco/ applied, in copies under build/flow_compact/eco2/src.
-include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml"]
+include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml",
+           "signoff/sfbc_decoder_modes.toml"]
 design = "$eco_build/src/design.json"
 
 # The ECO's build folder: its patched sources, synthesis and layout

@@ -1,6 +1,7 @@
 # The kit's DRC with its extra rules on the compact outline's final GDS, run alone by make drc-extra OUTLINE=compact
 name = "sfbc_decoder_compact"
-include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml"]
+include = ["signoff/sfbc_decoder_compact.limits.toml", "signoff/sfbc_decoder_common.toml",
+           "signoff/sfbc_decoder_modes.toml"]
 design = "design.json"
 
 [files]

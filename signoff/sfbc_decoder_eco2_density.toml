@@ -1,7 +1,8 @@
 # The kit's density rules on the filled GDS of release 1.4's ECO layout in the requirement's outline, run alone by
 # make drc-density LAYOUT=eco2. The main deck runs with them; the extra rules have their own run.
 name = "sfbc_decoder_eco2-density"
-include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml"]
+include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml",
+           "signoff/sfbc_decoder_modes.toml"]
 design = "build/flow/eco2/src/design.json"
 
 [decks]

@@ -1,7 +1,8 @@
 # The kit's DRC with its extra rules on the final GDS of release 1.4's ECO layout in the requirement's outline, run
 # alone by make drc-extra LAYOUT=eco2
 name = "sfbc_decoder_eco2"
-include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml"]
+include = ["signoff/sfbc_decoder.limits.toml", "signoff/sfbc_decoder_common.toml",
+           "signoff/sfbc_decoder_modes.toml"]
 design = "build/flow/eco2/src/design.json"
 
 [files]
