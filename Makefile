@@ -748,8 +748,8 @@ endif
 STRICT_ANTENNA_BESIDE := $(if $(filter eco2,$(LAYOUT))$(GRADE),1)
 .PHONY: signoff-outline
 # The two outlines' flows and views run side by side, the grade's after those of the requirement's outline. The
-# three sign-off runs follow one after the other: two at once, each with its extra DRC rules beside it, took more
-# than the 47 GB of the machine (run 20).
+# three sign-off runs follow one after the other, the grade's first: two at once, each with its extra DRC rules
+# beside it, took more than the 47 GB of the machine (run 20).
 signoff:
 	rm -rf build/flow build/flow_compact build/flow_122m build/signoff
 	@mkdir -p build/signoff
@@ -763,16 +763,16 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory mutant-proofs test-mutant-proofs > build/signoff/mutant_proofs.log 2>&1 || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(MAKE) --no-print-directory signoff-outline GRADE=122m > build/signoff/make_122m.log 2>&1 || status=1; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 		$(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline LAYOUT=eco2 > build/signoff/make_$$outline.log 2>&1 \
 			|| status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-outline GRADE=122m > build/signoff/make_122m.log 2>&1 || status=1; \
 	echo "== mutant proofs"; cat build/signoff/mutant_proofs.log; \
+	echo "== grade 122m"; cat build/signoff/make_122m.log; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 		echo "== outline $$outline"; cat build/signoff/make_$$outline.log; \
 	done; \
-	echo "== grade 122m"; cat build/signoff/make_122m.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a layout failed"; fi; exit $$status
 
 signoff-outline:
