@@ -660,7 +660,7 @@ test-read-offset: $(FINAL)/$(TOP)_slow.lib
 	@if CHECK_DAMAGE=tests/cases/read_offset/macro_on_leaf.tcl CLASS_MIN_OFFSET=$(READ_OFFSET_MIN) \
 		CLASS_OUT=$(BUILD)/classes/read_offset_test.tsv $(CLASS_CHECK) > $(LOGS)/read_offset_test.log 2>&1; then \
 		grep -E "^(offset|read offset)" $(LOGS)/read_offset_test.log; echo "read offset: passed a bad input"; exit 1; \
-	elif grep -q "^read offset: FAIL .*u_buffer.g_bank\[0\].u_bank.u_macro" $(LOGS)/read_offset_test.log; then \
+	elif grep -q "^read offset: FAIL, under .*u_buffer.g_bank\[0\].u_bank.u_macro" $(LOGS)/read_offset_test.log; then \
 		echo "read offset: failed as it must: $$(grep -m1 '^read offset: FAIL' $(LOGS)/read_offset_test.log | cut -c1-150)"; \
 	else tail -5 $(LOGS)/read_offset_test.log; echo "read offset: the test did not fail at the first bank"; exit 1; fi
 
@@ -1101,11 +1101,13 @@ IDLE_GATES ?= u_front_gate u_memory_gate u_back_gate u_bist_gate
 IDLE_BASELINE_MW ?= 6.539
 IDLE_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 IDLE_CYCLES ?= +drain=64 +window=2048
+# The core clock's period of the design description: 8.695 ns for the 115 MHz parts, 8.138 ns for the grade
+CLK_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 # idle_run OUT NETLIST: simulation, power and the report, into folder OUT
 define idle_run
 	@mkdir -p $(1)
 	@printf '%s\n' +define+FUNCTIONAL $(2) tests/idle/sfbc_decoder_idle_tb.sv $(SIM_MODELS) > $(1)/idle.f
-	@$(call SIMULATE_NETLIST_RUN,$(1)/idle.f,sfbc_decoder_idle_tb) +vcd=$(1)/idle.vcd $(IDLE_CYCLES) \
+	@$(call SIMULATE_NETLIST_RUN,$(1)/idle.f,sfbc_decoder_idle_tb) +vcd=$(1)/idle.vcd $(IDLE_CYCLES) +period_ns=$(CLK_PERIOD_NS) \
 		> $(1)/sim.log 2>&1 || { tail -5 $(1)/sim.log; echo "idle simulation failed, see $(1)/sim.log"; exit 1; }
 	@grep -E "^idle|IDLE" $(1)/sim.log
 	@window=$$(sed -n 's/^idle window: cycles .*, ps \([0-9]*\) \([0-9]*\)$$/\1 \2/p' $(1)/sim.log); \
