@@ -280,6 +280,43 @@ rebuilds, so the start is also shown equal to the release 1.3 layout of its
 outline (its final DEF and netlist against those of the release 1.3 run,
 ``make check-start``).
 
+Release 1.5
+-----------
+
+The plan's section on the 122.88 MHz speed grade was checked before the
+grade was built: the periods, the port budgets, the scaled margins, the power
+and the SRAM read path were recomputed from the slow Liberty views, and the
+build and lock of the head were worked through release 1.4's ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - The plan took the SRAM read capture at about +0.83 ns at 8.138 ns from run 23's +1.39 ns. A bank bit with a 60 um read wire (15 fF) takes 6.492 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner, 6.817 ns with the 5 % derate. With 0.328 ns of scan flop setup and 0.26 ns of uncertainty the slack is 0.733 ns before skew, and about 0.63 ns after the clock derates on 1.0 ns of unshared tree on each side, under the +0.75 ns target on every macro, unless the tree clocks the capture registers after their macro.
+     - High
+     - Every macro's capture registers are clocked at least 0.2 ns after its ``A_CLK`` at the slow corner with the derates, and the stage after them absorbs it. This flow has hung each macro's clock pin on the register tree above the clock gates of its capture registers since release 1.2 (``flow/clock_tree.tcl``), which gives the grade offsets of about 1 ns; the offset is now measured and held to 0.2 ns on every run, and every run reports each macro's read slack.
+     - ``make read-offset GRADE=122m`` (each macro's offset from its worst read path, at least 0.2 ns) with its bad input, a bank clocked from its own capture registers' leaf (``make test-read-offset``); ``make path-classes``; sign-off ``slack`` and the ``setup_slack_func_slow_1p08V_125C_ns`` goal. Figures in the release record of release 1.5.
+   * - R15-2
+     - The plan moved ``REVISION`` into the mainline RTL and the lock. The head could then no longer rebuild release 1.4: the rebuilt start holds the ``REVISION`` gates and differs from release 1.3's netlist, and the ECO's patch is refused as already applied. Rebuilt from release 1.4's commit instead, the ECO configurations' ``lock`` check fails against the new lock, so no single clean run signs off every configuration with the lock in force.
+     - Medium
+     - The mainline RTL, testbenches, design description, constraints and lock stay as release 1.4 left them. The grade builds from the patched copies that ``eco/make_sources.py`` makes, with its own design description (``design_122m.json``, checked against the copies' own by ``flow/check_grade_design.py``), and the ``eco/`` patches join the lock.
+     - ``make signoff`` at the head: release 1.4's start check and both ECO sign-offs and the grade's sign-off, each with ``lock`` passing (the release run of release 1.5 in ``runs/``); ``make test-grade-design GRADE=122m``.
+
+One more fault came out of the grade's first layout (run 24). The pin placer
+places the south and west pins from the netlist, so the grade, synthesized
+at its own clock, got 299 pins at other places than release 1.4's layout,
+and its abstract could not take release 1.4's place in the chip. The
+abstract check (``make check-abstract GRADE=122m``) failed on it. The grade
+now takes every signal pin from release 1.4's pin plan
+(``flow/pin_plan_release14.txt``, written by ``make pin-plan GRADE=122m``
+from release 1.4's final DEF), and its abstract equals release 1.4's.
+
 Checked and found sound
 -----------------------
 
@@ -309,3 +346,15 @@ in the routing. The decode of the 8-bit address matches word 8 alone (0x1C
 and 0x24 do not match). Resets of one domain alone, scan shift, the first
 access after a reset and a read and a write of 0x20 at the same edge held
 too, because the register is a constant.
+
+For release 1.5, the periods (8.138 and 16.276 ns) and the 0.557 ns shift,
+the plan's same-layout figures, the AXI4-Lite address budget (6.42 ns), the
+port budgets inside the block, the scaled margins (0.75, 0.56 and 0.37 ns),
+the workload and idle power (about 51.5 and 1.89 mW), hold across the 2:1
+clocks and the port-register window (0.5 ns with macros) were recomputed and
+held. The register clock's own paths, whether the locked testbenches take
+the grade's periods, the new tree's insertion delay, the chip's clock
+balancing after a swap of grades, gate-level scan, BIST and resets, and the
+cell count after synthesis at the new clock were not worked through then;
+the grade's sign-off and own checks measure them (release record of release
+1.5).

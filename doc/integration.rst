@@ -6,8 +6,10 @@ with one supply. This page is for the chip team: what the block needs
 around it and what it gives. The ports and registers are in the interface
 page.
 
-The block is delivered as release 1.4, in two outlines built from one
-commit. The requirement's outline is the default. Release 1.4 adds the
+The block is delivered as release 1.5: release 1.4 at 115 MHz in two
+outlines and, from the same commit, a speed grade at 122.88 MHz in the
+requirement's outline (section "Speed grade 122.88 MHz"). Release 1.4 is
+built in two outlines from one commit. The requirement's outline is the default. Release 1.4 adds the
 read-only ``REVISION`` register to the release 1.3 layout of each outline by
 a change of the metal and via layers alone, and keeps the boundary, the
 clock trees and every cell of release 1.3 (section "Release 1.4"). The
@@ -437,6 +439,71 @@ groups that the change list gives as free, since the decode of word 8 (net
 ``eco2_decode_n``, active low) can be used again. A bit that goes from 1 to
 0 needs a gate of another kind (specification, section "Revision
 register").
+
+Release 1.4's ECO routed every net that it touched again in whole. Four of
+those nets (three in the requirement's outline, one in the compact outline)
+lost short Metal4 wires with their old routes, so seven masks changed where
+five would have done, and the worst address path into read-data bit 2 lost
+0.38 ns of setup slack at the slow corner (0.67 ns in the compact outline;
+release record of release 1.4, path table). The next change should keep the
+wires of every net that it touches and route only the new branches, from the
+existing wire to each spare pin and from each spare output to its load, so
+that the layers that the new branches do not need keep their masks and the
+old paths their timing.
+
+Speed grade 122.88 MHz
+----------------------
+
+Release 1.5 adds a second speed grade in the requirement's outline: the same
+block at 122.88 MHz on ``clk`` (4 x 30.72 MHz, the modem's baseband clock)
+and 61.44 MHz on ``axil_clk``, synchronous 2:1 with rising edges aligned as
+before, and scan shift at 25 MHz on both. It is built from release 1.4's RTL
+without any change, so its function, ports, registers, reset and BIST
+behaviour, scan chains (as counts and clocks) and ``REVISION`` value
+(0x0000_0104) are release 1.4's (specification, section "Speed grade
+122.88 MHz"). The 115 MHz parts of release 1.4 stay as released and are
+rebuilt and signed off from the same commit.
+
+The grade drops into the 115 MHz part's place in the chip: its outline, its
+pins (name, layer and rectangle of each), its pin order and its layers are
+those of release 1.4's layout in the requirement's outline, and its abstract
+LEF equals that layout's (``make check-abstract GRADE=122m``). A chip that
+placed release 1.4 takes the grade with the same abstract. What the chip
+sees differ:
+
+- The timing views. The grade's Liberty views are written at its clocks, and
+  its arcs, insertion delays and port timing are those of its own layout.
+  The chip times the grade with the grade's views and its clocks at
+  8.138 and 16.276 ns, and balances its tree against the grade's insertion
+  delay (release record of release 1.5).
+- The power, which scales with the clock: the workload draws more than at
+  115 MHz (release record of release 1.5).
+- The layout inside the boundary: every cell, the clock trees, the spare
+  groups and the fill are the grade's own, so a later metal-only change of
+  the grade starts from the grade's layout, not from release 1.4's.
+- The netlist and the order of the flops in the scan chains, which the grade
+  stitches by location in its own placement (``build/flow_122m/scan_chains.txt``).
+
+The port budgets stay in nanoseconds: 3.5 ns outside the block on the FFT
+input stream, 4.3 ns on the LLR output stream, 9.6 ns on the register port
+and 4.3 ns on the scan and BIST ports, with the same drivers and loads as
+the 115 MHz parts. The register port's address thus has 6.42 ns inside the
+block at 61.44 MHz.
+
+=============== ================================== ==========================
+Part            Command                            Views
+=============== ================================== ==========================
+115 MHz         ``make handoff LAYOUT=eco2``       ``build/flow/eco2/final/``
+122.88 MHz      ``make handoff GRADE=122m``        ``build/flow_122m/final/``
+=============== ================================== ==========================
+
+The grade's views are the same set as the 115 MHz parts' (section "Views"):
+the filled GDS, the abstract LEF, the scan-inserted netlist, Liberty and SPEF
+for the slow, typical and fast corners, each Liberty view written in a
+session that loads its corner alone, the SDC and the north pin-order file.
+They are read back with the same checks. ``make signoff`` builds and signs
+off release 1.4's two layouts and the grade from one clean build folder, and
+``make signoff-outline GRADE=122m`` signs off the grade alone.
 
 Clocks and resets
 -----------------

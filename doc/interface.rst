@@ -153,15 +153,18 @@ Offset  Name         Bits   Access Reset           Description
                                                    writing 1 or by ``rst_n``
                       1     RO     0               ``SYNCED``: the input follows a subframe
                                                    (0 while discarding)
-0x20    ``REVISION`` 15:8   RO     1               Major number of the layout's release
-                     7:0    RO     4               Minor number of the layout's release
+0x20    ``REVISION`` 15:8   RO     1               Major number of the RTL's release
+                     7:0    RO     4               Minor number of the RTL's release
 ======= ============ ====== ====== =============== ================================================
 
 Modulation codes are 0 for QPSK, 1 for 16QAM, 2 for 64QAM and 3 reserved (the
 block is treated as not allocated). The committed set is not readable.
 
-``REVISION`` names the release of the layout and reads 0x00000104 in release
-1.4. It is a constant with no flip-flop behind it, so it reads the same in
+``REVISION`` names the release of the RTL (register map and behaviour) and
+reads 0x00000104 in release 1.4, in both of its outlines, and in the
+122.88 MHz grade of release 1.5, which is built from release 1.4's RTL. Every
+layout built from one RTL reads the same value; the chip tells the speed
+grades apart by its own identification and clock plan. It is a constant with no flip-flop behind it, so it reads the same in
 the first access after either reset and while the core is held in reset.
 A write to it changes nothing. A layout before release 1.4 reads 0 at 0x20,
 so software takes a 0 there to mean a release before 1.4.

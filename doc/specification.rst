@@ -7,7 +7,8 @@ cell-specific reference signals, undoes the two-port space-frequency block
 code (Alamouti) on every pair of data subcarriers, and sends six 6-bit
 max-log LLRs per resource element to the rate dematcher. It is one flat hard
 macro, ``sfbc_decoder``, in IHP SG13G2 with seven single-port SRAM macros,
-closed at 115 MHz at the slow corner.
+closed at 115 MHz at the slow corner, and in a second speed grade at
+122.88 MHz (section "Speed grade 122.88 MHz").
 
 This page fixes every format and rule, and the reference model in model/
 follows it bit for bit. Ports and registers are in the interface page. The
@@ -799,6 +800,9 @@ Mode        ``clk``        ``axil_clk``       Inputs
 ``shift``   25 MHz         25 MHz             ``scan_en`` = 1, ``test_mode`` = 1
 =========== ============== ================== =========================================
 
+The 122.88 MHz grade runs ``func`` at 122.88 MHz and 61.44 MHz and ``shift``
+at 25 MHz (section "Speed grade 122.88 MHz").
+
 Every flip-flop is a scan flip-flop. The clock is gated in regions and in
 register banks (section "Clock gating"), with ``scan_en`` as the test enable
 of every gate, so each gate passes the clock in shift mode. The registers at
@@ -878,10 +882,14 @@ Revision register
 -----------------
 
 ``REVISION`` (interface page, section "Registers") names the release of the
-layout, with the major number in bits 15:8 and the minor number in bits
-7:0, so that software can tell a metal-only stepping from the layout before
-it. In the RTL it is a constant of the register block (``REVISION`` =
-0x0000_0104 in ``axil_regs`` for release 1.4), which the read select returns
+RTL, that is of the register map and the block's behaviour, with the major
+number in bits 15:8 and the minor number in bits 7:0, so that software can
+tell a metal-only stepping from the layout before it. Every layout built from
+one RTL shares its value: release 1.4's two outlines and the 122.88 MHz grade
+of release 1.5, which is built from release 1.4's RTL, all read 0x0000_0104.
+The chip tells the speed grades apart by its own identification and clock
+plan, not by this register. In the RTL it is a constant of the register block
+(``REVISION`` = 0x0000_0104 in ``axil_regs`` for release 1.4), which the read select returns
 at word 8 (address bits 7:2 equal to 8). Like every register value it
 enters the read-data register through the load side of that register's
 hold multiplexer, at the edge that accepts the address. The decode must
@@ -906,3 +914,70 @@ taken from the spares. The spare gates that are still free near the
 register block take those bits. The decode of word 8 that release 1.4 built
 (net ``eco2_decode_n``, active low) can be used again, so each bit that
 goes from 0 to 1 needs one spare MUX2.
+
+Release 1.5 keeps release 1.4's RTL, the locked RTL with the ``REVISION``
+patch, unchanged, and lays it out again for a faster clock in the
+requirement's outline (section "Speed grade 122.88 MHz").
+
+Speed grade 122.88 MHz
+----------------------
+
+The modem's baseband runs from multiples of 30.72 MHz. The grade of release
+1.5 takes 4 x 30.72 = 122.88 MHz on ``clk`` directly, with ``axil_clk`` at
+61.44 MHz, and decodes a subframe in about 29 us instead of 31 us. The
+115 MHz parts stay as released.
+
+=========================== ======================= =======================
+Item                        115 MHz parts           122.88 MHz grade
+=========================== ======================= =======================
+``clk`` period              8.695 ns                8.138 ns
+``axil_clk`` period         17.39 ns                16.276 ns
+Scan shift                  25 MHz on both          25 MHz on both
+Uncertainty, derates        0.26 ns setup, 0.05 ns hold, 5 % early and late
+FFT input budget            3.5 ns                  3.5 ns
+LLR output budget           4.3 ns                  4.3 ns
+AXI4-Lite budget            9.6 ns                  9.6 ns
+Other ports' budget         4.3 ns                  4.3 ns
+Setup margin (slow corner)  at least 0.80 ns        at least 0.75 ns
+Fill margins (slow corner)  0.60 ns grounded,       0.56 ns grounded,
+                            0.40 ns at +25 % cap    0.37 ns at +25 % cap
+=========================== ======================= =======================
+
+The port budgets stay in nanoseconds, because the neighbours' clock-to-output
+times and wires do not shrink with this block's clock. So the AXI4-Lite
+address has 16.276 − 9.6 − 0.26 = 6.42 ns to reach the read-data registers,
+against 7.53 ns at 115 MHz. The setup margin is release 1.1's 0.80 ns
+(9.2 % of 8.695 ns) scaled to the shorter period, and the fill margins keep
+their ratios to it (75 % and 50 %).
+
+Function. The grade is the same block: the same ports, registers, formats,
+stream protocol, latency in cycles, reset and BIST behaviour, scan chains and
+``REVISION`` value (section "Revision register"). Its RTL is release 1.4's:
+the locked RTL with the ``REVISION`` patch applied to a copy, as release
+1.4's ECO applies it, and its testbenches are release 1.4's patched
+testbenches, which run at the grade's periods (each run prints ``clk period
+8.138 ns``). One element per cycle with no input stall holds at the faster
+clock, since every rate of the block is counted in cycles.
+
+What differs. Only the implementation: the grade's own design description
+and functional constraints (the two periods are their only difference),
+synthesis to the new clock, placement, the clock tree, repair and the margin
+rounds. The outline, the pins, the pin order and the layers are those of
+release 1.4's layout in the requirement's outline, and the grade's abstract
+must equal that layout's, so a chip can take either grade into the same
+place. The timing views, the power and the cell placement differ.
+
+SRAM read. The macros' read takes about 6.8 ns from ``A_CLK`` to
+``A_DOUT`` at the slow corner with the derate, so the read capture leaves
+little at 8.138 ns unless the capture registers are clocked after their
+macro (design review, R15-1). The clock tree hangs each macro's clock pin on
+the register tree above the clock gates of its capture registers (floorplan
+page, section "Clock trees"), and every layout of the grade must clock each
+macro's capture registers at least 0.2 ns after that macro's ``A_CLK`` at the
+slow corner with the derates. The stage after the capture registers absorbs
+the offset.
+
+How it is built. ``make ... GRADE=122m`` builds the grade into its own build
+folder from release 1.4's patched sources, and ``make signoff`` builds and
+signs it off beside release 1.4's two layouts. The integration notes,
+section "Speed grade 122.88 MHz", give the views and how each part is built.

@@ -560,11 +560,13 @@ Not covered
   (``value_0103.patch`` in ``reset_core``, seed 2).
 - 0x24 in the pace testbench, which reads it only when its random read of an
   unmapped word lands there.
-- The unit testbench of the register block in CI and in ``make signoff``.
-  Neither runs ``eco2-unit-bench`` or ``test-eco2-unit-bench``. The
-  testbench also ties ``gate_reset_n`` to ``reset_n``, so test mode, where
-  the two differ, is not run, and the other unit testbenches in
-  ``tb/unit/`` are run by no target.
+- Test mode in the unit testbench of the register block, which ties
+  ``gate_reset_n`` to ``reset_n``, so the case where the two differ is not
+  run. (CI's ``ci-eco2`` and the ECO steps of ``make signoff`` run
+  ``eco2-unit-bench`` and ``test-eco2-unit-bench``.) The other unit
+  testbenches in ``tb/unit/`` are run by no target, and may no longer
+  elaborate against the RTL of release 1.2 and later, as the register
+  block's did not.
 - Large cones in the change derivation. ``flow/eco2_cones.py`` evaluates
   each read-data register's cones over every value of their leaves (at most
   17 here). Above 20 leaves it falls back to 12,288 sampled vectors, where a
