@@ -817,6 +817,18 @@ outline-tables:
 	@$(call outline_tables,$(REQUIREMENT_BUILD)) > build/outline_tables.rst || { rm -f build/outline_tables.rst; exit 1; }
 	@cat build/outline_tables.rst
 
+# Release 1.4's layout in the requirement's outline and the 122.88 MHz grade side by side, for release 1.5's
+# record, from the builds and sign-off runs of make signoff; the ECO's floorplan, routes, cells and clock trees
+# are those of its base build
+.PHONY: grade-tables
+grade-tables:
+	@mkdir -p build
+	@$(PYTHON) flow/compare_outlines.py --labels "Release 1.4,122.88 MHz grade" \
+		--requirement-build build/flow/eco2 --requirement-base build/flow --requirement-signoff build/signoff/$(TOP)_eco2 \
+		--compact-build build/flow_122m --compact-signoff build/signoff/$(TOP)_122m > build/grade_tables.rst \
+		|| { rm -f build/grade_tables.rst; exit 1; }
+	@cat build/grade_tables.rst
+
 # The tables must fail on a requirement build whose worst endpoint report has lost its hold table. The case is
 # a tree of links to the real build with that one file replaced, so the real outputs must give the tables first.
 OUTLINE_TABLES_CASE := build/outline_tables_case

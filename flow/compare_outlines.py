@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Tables of the requirement's and the compact outline side by side, from their builds and sign-off runs"""
+"""Tables of two layouts side by side, from their builds and sign-off runs: by default the requirement's and the
+compact outline; with --labels and --*-base also release 1.4's ECO layout against the 122.88 MHz grade, where the
+ECO's floorplan, routes, cells and clock trees are those of its base build"""
 
 import argparse
 import json
@@ -12,6 +14,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
 import pnr_log  # noqa: E402
 
 OUTLINES = ("requirement", "compact")
+# Column titles of the two layouts; --labels changes them
+LABELS = {"requirement": "Requirement", "compact": "Compact"}
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 RAILS = ("VDD", "VSS")
 CORNERS = ("slow", "fast")
@@ -65,6 +69,20 @@ def read_signoff(folder):
     figures["die_area_mm2"] = figures["die_area_um2"] / 1e6
     figures["core_area_mm2"] = figures["core_area_um2"] / 1e6
     figures["core_aspect"] = figures["core_width_um"] / figures["core_height_um"]
+    # Setup and hold of each mode at each corner, and the state of the physical checks
+    for name, value in report.get("figures", {}).items():
+        if re.fullmatch(r"(setup|hold)_slack_(func|shift)_\w+_ns", name):
+            figures[name] = number(value, path, name)
+    figures["timing views"] = tuple(sorted(name for name in figures if re.fullmatch(r"(setup|hold)_slack_(func|shift)_\w+_ns", name)))
+    if len(figures["timing views"]) != 12:
+        raise LookupError(f"{path}: {len(figures['timing views'])} mode and corner slacks, not 12")
+    for check in ("drc", "lvs", "antenna", "routing", "equiv", "rtl", "bench", "gatesim"):
+        status = report.get("checks", {}).get(check, {}).get("status")
+        if not isinstance(status, str):
+            raise LookupError(f"{path}: no status of the check {check}")
+        figures[f"check {check}"] = status.upper()
+    for name in ("drc_violations", "router_violations"):
+        figures[name] = number(report.get("figures", {}).get(name), path, name)
     figures["verdict"] = report.get("verdict")
     if not isinstance(figures["verdict"], str) or not figures["verdict"]:
         raise LookupError(f"{path}: no verdict")
@@ -168,8 +186,8 @@ def read_spares_decap(build):
     return figures
 
 
-def read_clocks(build):
-    path = build / "logs" / "clock_tree.log"
+def read_clocks(base, build):
+    path = base / "logs" / "clock_tree.log"
     figures = {}
     clocks = []
     for line in read(path).splitlines():
@@ -283,17 +301,27 @@ def read_read_wires(build):
             "longest wire pin": longest[2], "largest cap": largest[1], "largest cap pin": largest[2]}
 
 
-def read_outline(build, signoff, missing, outline):
+# The strict antenna check's log beside the sign-off run (make signoff-outline)
+def read_antenna_strict(signoff):
+    path = signoff.with_name(signoff.name + "_antenna_strict.log")
+    match = search(r"^(PASS|FAIL) strict antenna: (no marker|\d+ markers)", read(path), path, "strict antenna verdict")
+    return {"strict antenna": f"{match.group(1)}, {match.group(2)}"}
+
+
+def read_outline(build, signoff, missing, outline, base=None):
     figures = {}
+    base = base or build
     readers = [(read_signoff, signoff), (read_density, signoff.with_name(signoff.name + "_density"))]
-    readers += [(reader, build) for reader in (read_floorplan, read_global_route, read_cells, read_spares_decap,
-                                               read_clocks, read_worst_endpoints, read_idle, read_current_density,
-                                               read_fill, read_read_wires)]
+    readers += [(reader, base) for reader in (read_floorplan, read_global_route, read_cells, read_spares_decap)]
+    readers += [(lambda folder: read_clocks(base, folder), build)]
+    readers += [(reader, build) for reader in (read_worst_endpoints, read_idle, read_current_density, read_fill,
+                                               read_read_wires)]
+    readers += [(read_antenna_strict, signoff)]
     for reader, folder in readers:
         try:
             figures.update(reader(folder))
         except LookupError as error:
-            missing.append(f"{outline} outline: {error}")
+            missing.append(f"{LABELS[outline]}: {error}")
     return figures
 
 
@@ -313,13 +341,13 @@ def side_by_side(title, rows, data):
     for figure, unit, keys, form in rows:
         keys = (keys,) if isinstance(keys, str) else keys
         printed.append([figure, unit] + [form.format(*[data[outline][key] for key in keys]) for outline in OUTLINES])
-    return table(title, ["Figure", "Unit", "Requirement", "Compact"], printed)
+    return table(title, ["Figure", "Unit", LABELS["requirement"], LABELS["compact"]], printed)
 
 
 def same(data, key):
     values = {data[outline][key] for outline in OUTLINES}
     if len(values) != 1:
-        raise LookupError(f"the outlines differ in {key}: {' and '.join(sorted(map(str, values)))}")
+        raise LookupError(f"the layouts differ in {key}: {' and '.join(sorted(map(str, values)))}")
     return values.pop()
 
 
@@ -336,6 +364,25 @@ def tables(data):
         ("Worst setup slack", "ns", "setup_slack_ns", "{:+.3f}"),
         ("Worst hold slack", "ns", "hold_slack_ns", "{:+.3f}"),
     ], data)]
+
+    rows = []
+    for view in same(data, "timing views"):
+        check, mode, corner = re.fullmatch(r"(setup|hold)_slack_(func|shift)_(\w+)_ns", view).groups()
+        rows.append((f"{check.title()}, {mode}, {corner}", "ns", view, "{:+.3f}"))
+    out.append(side_by_side("Setup and hold slack by mode and corner (sign-off)", rows, data))
+
+    out.append(side_by_side("Physical and logical checks (sign-off, strict antenna check)", [
+        ("DRC, main deck", "markers", ("check drc", "drc_violations"), "{}, {:.0f}"),
+        ("Router violations", "markers", "router_violations", "{:.0f}"),
+        ("LVS", "verdict", "check lvs", "{}"),
+        ("Antenna rules", "verdict", "check antenna", "{}"),
+        ("Strict antenna check", "verdict", "strict antenna", "{}"),
+        ("Routing", "verdict", "check routing", "{}"),
+        ("Equivalence with synthesis", "verdict", "check equiv", "{}"),
+        ("Equivalence with the RTL", "verdict", "check rtl", "{}"),
+        ("Benches on the RTL", "verdict", "check bench", "{}"),
+        ("Benches on the netlists", "verdict", "check gatesim", "{}"),
+    ], data))
 
     out.append(side_by_side("Cells", [
         ("Synthesized logic cells", "cells", "synth logic cells", "{:,}"),
@@ -382,7 +429,7 @@ def tables(data):
     for check in ("setup", "hold"):
         for outline in OUTLINES:
             corner = data[outline][f"worst {check} corner"]
-            out.append(table(f"Ten worst {check} endpoints, {outline} outline, {corner}",
+            out.append(table(f"Ten worst {check} endpoints, {LABELS[outline]}, {corner}",
                              ["Rank", "Slack ns", "Class", "Endpoint"], data[outline][f"worst {check}"]))
 
     rows = []
@@ -423,16 +470,16 @@ def tables(data):
     rows = [[layer] + [data[outline][f"{layer} current"] for outline in OUTLINES] for layer in same(data, "current layers")]
     rows.append(["Check"] + [data[outline]["current verdict"] for outline in OUTLINES])
     out.append(table("Worst current density of the supply grid, of its limit, and their ratio",
-                     ["Layer", "Requirement", "Compact"], rows))
+                     ["Layer", LABELS["requirement"], LABELS["compact"]], rows))
 
     rows = []
     for outline in OUTLINES:
         for layer in data[outline]["fill layers"].keys() - data[outline]["density layers"].keys():
-            raise LookupError(f"{outline} outline: the density run gives no density of the filled layer {layer}")
+            raise LookupError(f"{LABELS[outline]}: the density run gives no density of the filled layer {layer}")
     for layer in same(data, "density layer names"):
         limits = data["requirement"]["density layers"][layer][1]
         if limits != data["compact"]["density layers"][layer][1]:
-            raise LookupError(f"the outlines' density runs differ in the limits of {layer}")
+            raise LookupError(f"the layouts' density runs differ in the limits of {layer}")
         cells = []
         for outline in OUTLINES:
             fill = data[outline]["fill layers"].get(layer)
@@ -444,7 +491,7 @@ def tables(data):
     rows.append(["Violations", "all layers"] + [f"{data[outline]['density violations']}" for outline in OUTLINES])
     rows.append(["Rules failing", "all layers"] + [data[outline]["density failing"] for outline in OUTLINES])
     out.append(table(f"Density after fill, %, whole die and the range over {same(data, 'fill window')} um windows",
-                     ["Layer", "Kit limits", "Requirement", "Compact"], rows))
+                     ["Layer", "Kit limits", LABELS["requirement"], LABELS["compact"]], rows))
 
     out.append(side_by_side("Macro read wires at the slow corner", [
         ("Read data nets", "nets", "read wires", "{}"),
@@ -463,12 +510,21 @@ def main():
     parser.add_argument("--compact-build", type=Path, default=Path("build/flow_compact"))
     parser.add_argument("--requirement-signoff", type=Path, default=Path("build/signoff/sfbc_decoder"))
     parser.add_argument("--compact-signoff", type=Path, default=Path("build/signoff/sfbc_decoder_compact"))
+    parser.add_argument("--requirement-base", type=Path, help="base build of an ECO layout: floorplan, routes, cells")
+    parser.add_argument("--compact-base", type=Path)
+    parser.add_argument("--labels", help="the two column titles, comma-separated")
     arguments = parser.parse_args()
+    if arguments.labels:
+        titles = arguments.labels.split(",")
+        if len(titles) != 2:
+            sys.exit("--labels takes two titles")
+        LABELS.update(zip(OUTLINES, titles))
 
     missing = []
     data = {"requirement": read_outline(arguments.requirement_build, arguments.requirement_signoff, missing,
-                                        "requirement"),
-            "compact": read_outline(arguments.compact_build, arguments.compact_signoff, missing, "compact")}
+                                        "requirement", arguments.requirement_base),
+            "compact": read_outline(arguments.compact_build, arguments.compact_signoff, missing, "compact",
+                                    arguments.compact_base)}
     if not missing:
         try:
             text = tables(data)
