@@ -56,6 +56,10 @@ C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a 
       1.4 (requirement's outline)
 23    ECO sign-off, PASS, release  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_4.rst``
       1.4 (compact outline)
+24    Grade sign-off, 29 passed,   +1.102 ns 0     +0.099 ns 6        0     1,169,100 um2  ``release_1_5.rst``
+      record FAIL; abstract FAIL
+25    Grade with release 1.4's     +0.902 ns 0     +0.098 ns 11       0     1,169,622 um2  ``release_1_5.rst``
+      pins, routed (flow's figures)
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -406,6 +410,24 @@ and ``eco2_changes_compact.png`` show the routes that its ECO added (red)
 and removed (blue) over the other Metal2 and Metal3 routes, drawn from its
 build by the script of ``make eco2-picture LAYOUT=eco2``. ``signoff run
 --release`` then passed on both ECO configurations (31 passed each).
+
+Run 24 is the first layout of the 122.88 MHz grade (release 1.5): the
+released flow with only the clock changed, and the sign-off command on it
+(``release_1_5.rst``). Its record check failed, since ``signoff.csv`` had no
+row for the grade, and the grade's own abstract check failed: the pin placer
+had put 299 pins elsewhere than in release 1.4's layout. Its overflow is the
+global routes' before hold repair.
+
+Run 25 is the grade with every signal pin at release 1.4's place (the pin
+plan), built in a scratch folder and again in ``build/flow_122m``, with the
+same final DEF each time. Its figures are the flow's own (extraction at the
+slow corner for setup, fast for hold); its abstract equals release 1.4's.
+``layout_122m.png`` shows its routed layout in the same way as
+``layout.png``, and ``congestion_122m.png`` the congestion of its global
+routes (``make congestion GRADE=122m``, shrunk to 700 pixels). The path
+classes of runs 24 and 25 and of release 1.4's layout, at 8.695 ns and timed
+at 8.138 ns, are the tab-separated files in ``classes/``, written by
+``flow/path_classes.tcl``.
 
 ``layout_compact.png`` shows the compact outline's routed layout of run 20
 in the same way as ``layout.png`` shows the requirement's (``make
