@@ -10,6 +10,24 @@ set_dont_use $dont_use_cells
 pnr_hook before_clock_tree
 set block [ord::get_db_block]
 
+# Read capture registers held where placement put them, where the layout's settings ask for it: every register
+# that an SRAM's A_DOUT drives is FIRM, so that the legalizations from here on move other cells
+if {$capture_registers_firm_from_clock_tree} {
+    set held 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                [$load getInst] setPlacementStatus FIRM
+                incr held
+            }
+        }
+    }
+    puts "read capture registers held in place: $held"
+}
+
 # Port buffers
 # Every port that switches meets a buffer first, so that the outside sees one known load and drive
 buffer_ports -inputs -outputs

@@ -49,6 +49,18 @@ switch -- $outline {
     }
 }
 
+# Speed grade, chosen by FLOW_GRADE: empty for the 115 MHz parts, 122m for release 1.5's grade in the
+# requirement's outline, which differs from that outline's settings here alone
+set capture_registers_firm_from_clock_tree 0
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "122m"} {
+    # The legalization after the clock tree moved one of the grade's read capture registers from 52.5 to 61.6 um
+    # from its macro pin (run 26), over the 60 um that the floorplan check holds. From the clock tree on, the
+    # capture registers stay where placement put them. Fixing them in front of their pins before placement, as
+    # the compact outline does, cost the grade 0.17 ns of setup slack and 0.25 ns of the margin with 25 % more
+    # capacitance after the margin rounds (run 27).
+    set capture_registers_firm_from_clock_tree 1
+}
+
 # Macros
 set macro_halo_pin_side 30.0
 set macro_halo_other_sides 2.0
