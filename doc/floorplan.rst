@@ -413,7 +413,10 @@ have several nanoseconds. From release 1.2 the SRAMs hang above both gate
 levels, eight or nine levels above the leaves of their capture registers,
 each behind a buffer of its own, and are clocked 1.3 to 1.6 ns ahead of them
 at the slow corner (run 17). The paths into them keep over a nanosecond of
-setup.
+setup. The 122.88 MHz grade's tree, built the same way, clocks each macro's
+capture registers about 1 ns after the macro's ``A_CLK`` at the slow corner
+with the derates (``make read-offset GRADE=122m``, which holds every macro to
+at least 0.2 ns; design review, R15-1).
 
 The window for the port registers is 0.5 ns for ``clk`` and 0.52 ns for
 ``axil_clk`` (3 % of the period or 500 ps, the block having macros). The stage
@@ -729,6 +732,16 @@ keeps them within 60 um there. The floorplan check holds the placed distance
 from each ``A_DOUT`` pin to its register to 60 um in both outlines, and
 ``flow/macro_read_wires.tcl`` reports the routed length and capacitance of
 every read wire of the final layout.
+
+The 122.88 MHz grade of release 1.5 lies in the requirement's outline and
+leaves the registers to the placer as that outline does. In its first layout
+with release 1.4's pins, the legalization after the clock tree moved one of
+them from 52.5 to 61.6 um from its pin (run 26). The grade therefore holds
+every capture register where global and legal placement put it from the
+clock tree on (placement status FIRM, ``flow/clock_tree.tcl``), so that the
+later legalizations move other cells. Fixing them in front of their pins
+before placement, as the compact outline does, cost the grade 0.17 ns of
+setup slack (run 27), and was dropped.
 
 Power grid
 ~~~~~~~~~~

@@ -900,6 +900,47 @@ It is the ``stream_advance`` mutant of release 1.3 above, which
 patches leave ``release_sequencer.sv`` as it is, so the proof holds for the
 patched RTL too.
 
+Release 1.5
+~~~~~~~~~~~
+
+The 122.88 MHz grade runs release 1.4's patched RTL and testbenches at its
+own periods: the sign-off adds ``+period_ns=8.138`` to every run of the main
+testbench and of the two further testbenches, from the grade's design
+description, and each run prints it (``run workload seed 1, clk period
+8.138 ns``, ``run bist_exit seed 1, clk period 8.138 ns, minimum resets 4 clk
+and 2 axil_clk cycles``). The testbenches generate ``axil_clk`` from ``clk``
+at half its rate, so the register clock runs at 16.276 ns. The gate-level
+runs of the sign-off take the same plusargs, and the idle testbench runs
+the final netlist at the design description's period (``make idle-power
+GRADE=122m``). Coverage and mutants are those of release 1.4's patched
+sources at the new period: 99.7 % of lines and 98.8 % of branches, 30 of 30
+and 19 of 20 mutants (runs 24 and 26), the survivor being release 1.4's
+(93, ``u_sequencer.pair_phase`` stuck at 1, in run 24's log).
+
+The grade's own checks, each seen to fail on its bad input in make signoff:
+
+================================ ============================================ ==========================================
+Check                            What it holds                                Bad input
+================================ ============================================ ==========================================
+``make test-grade-design``       The grade's design description equals the    ``tests/cases/grade/design_stale.json``:
+(``flow/check_grade_design.py``) patched sources' own but for its clocks      a source left out and the core clock at
+                                 (8.138 and 16.276 ns) and constraints        8.695 ns; both faults must be reported
+``make check-abstract``          The grade's abstract LEF equals release      ``tests/cases/abstract/make_moved_pin.py``:
+(``flow/compare_abstracts.py``)  1.4's in the requirement's outline: size,    one pin moved by 0.48 um; exactly that
+                                 origin, every pin's name, direction, use,    one difference must be reported
+                                 layer and rectangle
+``make read-offset``             Every macro's capture registers clocked at   ``tests/cases/read_offset/macro_on_leaf.tcl``:
+(``flow/path_classes.tcl``)      least 0.2 ns after its ``A_CLK`` at the      the first bank clocked from its own
+                                 slow corner with the derates (R15-1)         capture registers' leaf; it must fail there
+``make fill-timing``             With the grade's targets: +0.37 ns with      ``tests/cases/fill/target_uncertainty_122m.tcl``:
+                                 25 % more capacitance, +0.56 ns with         0.55 ns more setup uncertainty, positive
+                                 grounded fill                                but under the target
+================================ ============================================ ==========================================
+
+The path classes (``make path-classes GRADE=122m``) fail when a class finds
+no path, but hold no slack to a target; the sign-off's ``slack`` and
+``goals`` do that.
+
 Four-state check
 ----------------
 
@@ -1018,8 +1059,10 @@ runs the four-state check on a copy of the RTL with the same file names, and
 ``SCAN_NETLIST`` and ``SCAN_CHAINS`` give the scan simulation another netlist
 and report.
 
-``ci-eco2``, the 14th and last step of ``make ci``, runs the sign-off's
-function checks (``lock``, ``design``, ``bench``, ``coverage`` and
-``mutants``) on the patched sources of release 1.4
-(``make eco2-function LAYOUT=eco2``), then ``test-eco2-bench`` and
-``test-eco2-cones``.
+``ci-eco2``, the 14th step of ``make ci``, runs the sign-off's function
+checks (``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``) on the
+patched sources of release 1.4 (``make eco2-function LAYOUT=eco2``), then
+``test-eco2-bench``, ``eco2-unit-bench``, ``test-eco2-unit-bench`` and
+``test-eco2-cones``. ``ci-grade``, the 15th and last, takes the 122.88 MHz
+grade through placement with its design description's check, the floorplan
+check and its bad inputs, the CI gate and the early sign-off.
