@@ -1113,7 +1113,8 @@ IDLE_GATES ?= u_front_gate u_memory_gate u_back_gate u_bist_gate
 IDLE_BASELINE_MW ?= 6.539
 IDLE_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 IDLE_CYCLES ?= +drain=64 +window=2048
-# The core clock's period of the design description: 8.695 ns for the 115 MHz parts, 8.138 ns for the grade
+# The core clock's period of the design description: 8.695 ns for the 115 MHz parts, 8.138 ns for the grade. The
+# average at the air interface's rate counts the cycles of a 1 ms subframe at that clock.
 CLK_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 # idle_run OUT NETLIST: simulation, power and the report, into folder OUT
 define idle_run
@@ -1129,6 +1130,7 @@ define idle_run
 	@workload=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		$(IDLE_SIGNOFF_REPORT) 2>/dev/null); \
 	$(PYTHON) flow/idle_power.py --classes $(1)/classes.tsv --power $(1)/instances.json --gates $(1)/gates.tsv \
+		--subframe-cycles $$($(PYTHON) -c 'print(1e6 / $(CLK_PERIOD_NS))') \
 		--vcd $(1)/idle.vcd --sim-log $(1)/sim.log $(if $(IDLE_GATES),--check-gates $(IDLE_GATES)) \
 		$(if $(IDLE_BASELINE_MW),--baseline-mw $(IDLE_BASELINE_MW)) $${workload:+--workload-mw $$workload} \
 		> $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
