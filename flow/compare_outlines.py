@@ -312,9 +312,11 @@ def read_outline(build, signoff, missing, outline, base=None):
     figures = {}
     base = base or build
     readers = [(read_signoff, signoff), (read_density, signoff.with_name(signoff.name + "_density"))]
-    readers += [(reader, base) for reader in (read_floorplan, read_global_route, read_cells, read_spares_decap)]
+    # An ECO layout keeps its base's fill but around its changes, so the fill windows are the base's
+    readers += [(reader, base) for reader in (read_floorplan, read_global_route, read_cells, read_spares_decap,
+                                              read_fill)]
     readers += [(lambda folder: read_clocks(base, folder), build)]
-    readers += [(reader, build) for reader in (read_worst_endpoints, read_idle, read_current_density, read_fill,
+    readers += [(reader, build) for reader in (read_worst_endpoints, read_idle, read_current_density,
                                                read_read_wires)]
     readers += [(read_antenna_strict, signoff)]
     for reader, folder in readers:
