@@ -60,6 +60,19 @@ C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a 
       record FAIL; abstract FAIL
 25    Grade with release 1.4's     +0.902 ns 0     +0.098 ns 11       0     1,169,622 um2  ``release_1_5.rst``
       pins, routed (flow's figures)
+26    Grade sign-off PASS, own     +0.859 ns 0     +0.091 ns 11       0     1,169,622 um2  ``release_1_5.rst``
+      check FAIL (read wire);
+      stopped
+27    Grade, capture registers     +0.720 ns 0     n/a       n/a      0     n/a            ``release_1_5.rst``
+      fixed at their pins (flow)
+28    Grade, capture registers     +1.107 ns 0     +0.073 ns 13       0     1,162,717 um2  ``release_1_5.rst``
+      held from the clock tree
+29    Sign-off, PASS, release 1.5  +1.107 ns 0     +0.073 ns 13       0     1,162,717 um2  ``release_1_5.rst``
+      (122.88 MHz grade)
+29    ECO sign-off, PASS           +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_5.rst``
+      (requirement's outline)
+29    ECO sign-off, PASS (compact  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_5.rst``
+      outline)
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
 Run 4 is ``make signoff`` from an empty build folder at commit d608945. It
@@ -422,12 +435,34 @@ Run 25 is the grade with every signal pin at release 1.4's place (the pin
 plan), built in a scratch folder and again in ``build/flow_122m``, with the
 same final DEF each time. Its figures are the flow's own (extraction at the
 slow corner for setup, fast for hold); its abstract equals release 1.4's.
-``layout_122m.png`` shows its routed layout in the same way as
-``layout.png``, and ``congestion_122m.png`` the congestion of its global
-routes (``make congestion GRADE=122m``, shrunk to 700 pixels). The path
+``congestion_122m_run25.png`` shows the congestion of its global routes
+(``make congestion GRADE=122m``, shrunk to 700 pixels). The path
 classes of runs 24 and 25 and of release 1.4's layout, at 8.695 ns and timed
 at 8.138 ns, are the tab-separated files in ``classes/``, written by
 ``flow/path_classes.tcl``.
+
+Run 26 was the first release 1.5 run, ``make signoff`` with ``--record`` in
+a fresh clone of commit 5469d21. The grade's sign-off passed (29 passed),
+but the floorplan check among its own checks found a read capture register
+61.6 um from its pin, and the run was stopped before the ECO layouts'
+sign-offs. Run 27 fixed the capture registers in front of their pins before
+placement and lost setup margin; only the flow's figures were read. Run 28
+holds them where placement put them from the clock tree on; its slack and
+hold are the sign-off's (``--only slack,electrical,clocks``), its overflow
+and cell area the flow's. The path classes of runs 27 and 28 are in
+``classes/`` too.
+
+Run 29 is the release 1.5 run, ``make signoff`` with ``--record`` in a fresh
+clone beside the locked files, with an empty build folder, on 8 threads. It
+started at commit decc4e9 and was moved to commit 4cac829 17 minutes in,
+before any sign-off (a bad input of the grade's fill timing and two
+documents changed). It exited 0 after 168 minutes, with SIGNOFF PASS for the
+grade and both ECO layouts, whose figures equal run 23's. Its figures are the
+``sfbc_decoder_122m``, ``sfbc_decoder_eco2`` and
+``sfbc_decoder_compact_eco2`` rows of ``signoff.csv``. ``signoff run
+--release`` then passed on the grade (30 passed).
+``layout_122m.png`` shows the grade's routed layout of runs 28 and 29 (equal
+DEF files) in the same way as ``layout.png``.
 
 ``layout_compact.png`` shows the compact outline's routed layout of run 20
 in the same way as ``layout.png`` shows the requirement's (``make

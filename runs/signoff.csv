@@ -14,6 +14,21 @@ sfbc_decoder,setup_slack_ns,1.18098
 sfbc_decoder,synth_cells,57598
 sfbc_decoder,timed_endpoints,40778
 sfbc_decoder,wire_length_um,3.89889e+06
+sfbc_decoder_122m,bench_cycles,14417
+sfbc_decoder_122m,bench_elements_per_kcycle,1000
+sfbc_decoder_122m,bench_input_stall_cycles,0
+sfbc_decoder_122m,cell_area_um2,1.16272e+06
+sfbc_decoder_122m,core_area_um2,3.2423e+06
+sfbc_decoder_122m,die_area_um2,3.32308e+06
+sfbc_decoder_122m,excepted_endpoints,0
+sfbc_decoder_122m,exceptions,4
+sfbc_decoder_122m,hold_slack_ns,0.07295
+sfbc_decoder_122m,period_ns,8.138
+sfbc_decoder_122m,power_mw,51.2728
+sfbc_decoder_122m,setup_slack_ns,1.10679
+sfbc_decoder_122m,synth_cells,57685
+sfbc_decoder_122m,timed_endpoints,40778
+sfbc_decoder_122m,wire_length_um,3.87482e+06
 sfbc_decoder_compact,bench_cycles,14413
 sfbc_decoder_compact,bench_elements_per_kcycle,1000
 sfbc_decoder_compact,bench_input_stall_cycles,0
