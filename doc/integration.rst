@@ -475,9 +475,19 @@ sees differ:
   its arcs, insertion delays and port timing are those of its own layout.
   The chip times the grade with the grade's views and its clocks at
   8.138 and 16.276 ns, and balances its tree against the grade's insertion
-  delay (release record of release 1.5).
-- The power, which scales with the clock: the workload draws more than at
-  115 MHz (release record of release 1.5).
+  delay, which is shorter than the 115 MHz part's. Mean arrival at the
+  registers, from the sign-off of run 29:
+
+  =============================== ============ ============ ============
+  Mean clock arrival, grade       slow         typical      fast
+  =============================== ============ ============ ============
+  ``clk``                         2.055 ns     1.316 ns     0.891 ns
+  ``axil_clk``                    2.138 ns     1.335 ns     0.904 ns
+  =============================== ============ ============ ============
+
+- The power, which scales with the clock: 51.27 mW in the workload at the
+  typical corner against release 1.4's 48.17 mW, and 1.883 mW idle between subframes against 1.771 mW (the average at the air interface's rate 3.81 mW against 3.71 mW)
+  (release record of release 1.5).
 - The layout inside the boundary: every cell, the clock trees, the spare
   groups and the fill are the grade's own, so a later metal-only change of
   the grade starts from the grade's layout, not from release 1.4's.
