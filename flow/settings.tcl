@@ -86,11 +86,6 @@ set core_strap_width 4.0
 set core_strap_pitch 75.6
 set core_strap_offset 20.0
 set mesh_layer Metal5
-set mesh_width 2.0
-set mesh_pitch 75.6
-# Strap centres from the core's lower edge: VDD rails lie at odd multiples of the row height, VSS rails at even ones
-set mesh_offset_vdd 18.9
-set mesh_offset_vss 56.7
 set macro_strap_width 4.0
 set macro_strap_pitch 40.0
 
