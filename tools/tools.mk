@@ -3,17 +3,14 @@
 THREADS ?= 8
 
 # Synthesis: tools/synth.tcl SOURCES OUT_DIR SDC THREADS
-SYNTH_TOOL := gatesyn
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Place and route: runs one Tcl stage of flow/ (OpenROAD commands)
-PNR_TOOL := laypnr
 PLACE_AND_ROUTE = laypnr -exit -no_init -no_splash -threads $(THREADS)
 # Tool settings that OpenROAD lacks, sourced by flow/common.tcl; a stage calls pnr_hook NAME
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Simulation
-SIM_TOOL := poppy
 SIMULATE = poppy sim
 SIM_THREADS ?= 4
 
@@ -24,7 +21,6 @@ SIMULATE_NETLIST_RUN = $(SIMULATE) --threads $(SIM_THREADS) -nospecify -f $(1) -
 
 # Equivalence: tools/equivalence.sh writes the reference from the RTL, makes the job from eqcheck.yaml.in
 # and runs the proof
-EQUIV_TOOL := eqcheck
 EQUIVALENCE = tools/equivalence.sh
 EQUIV_FILES := tools/equivalence.sh tools/eqcheck.yaml.in
 EQUIV_BUDGET_S ?= 1800
