@@ -116,12 +116,17 @@ Streams
 -------
 
 A beat is accepted at a rising edge of ``clk`` at which ``s_axis_tvalid``
-and ``s_axis_tready`` are both high. ``s_axis_tready`` is low while the core
-is in reset and while a buffer word or grid slot that the next beat needs is
-still owned by a release (specification, section "Memories and flow
-control"). While the input discards beats after a reset or break, it accepts
-them at full rate. The input never takes back a ready that it has given, and
-a beat that was accepted is never lost.
+and ``s_axis_tready`` are both high. The input holds up to two accepted
+beats and checks them in the order in which it accepted them, each one
+``clk`` edge after its acceptance or after the check of the beat ahead of it,
+whichever is later. A beat that needs a buffer word or grid slot still owned
+by a release (specification, section "Memories and flow control") is checked
+only once the word or slot is free, so the beats behind it wait too, a break
+beat among them. ``s_axis_tready`` is low while the core is in reset and
+while two beats wait. Once the input has checked a break, it accepts the
+beats that it discards at full rate. The
+input never takes back a ready that it has given, and a beat that was
+accepted is never lost.
 
 The output follows the AXI4-Stream rules. Once ``m_axis_tvalid`` is high,
 the element and its ``tuser`` and ``tlast`` hold until ``m_axis_tready`` is
@@ -151,8 +156,12 @@ Offset  Name         Bits   Access Reset           Description
                                                    the committed set. Reads 0.
 0x1C    ``STATUS``   0      RW1C   0               ``BREAK``: set by an index break, cleared by
                                                    writing 1 or by ``rst_n``
-                      1     RO     0               ``SYNCED``: the input follows a subframe
-                                                   (0 while discarding)
+                      1     RO     0               ``SYNCED``: the input follows a subframe. The
+                                                   bit changes at the edge at which the input
+                                                   checks a beat that starts or breaks a
+                                                   subframe, so it reads 0 while the input
+                                                   discards and while a start beat after
+                                                   discarding waits for its grid slot.
 0x20    ``REVISION`` 15:8   RO     1               Major number of the RTL's release
                      7:0    RO     4               Minor number of the RTL's release
 ======= ============ ====== ====== =============== ================================================
@@ -214,8 +223,10 @@ subcarrier 0                                               commit. The commit co
 Write of a holding register at that edge                   No effect on the copy, which reads the committed
                                                            set only
 ``BREAK`` set by the core and cleared by a write at the   Set wins: the bit reads 1 afterwards. The core
-same edge                                                 sets the bit two or three ``clk`` edges after
-                                                           it accepts the break beat.
+same edge                                                 sets the bit one ``clk`` edge after the input
+                                                           checks the break beat, which is two edges
+                                                           after it accepts the beat unless it or a beat
+                                                           ahead of it waits (section "Streams").
 ``bist_en`` high while the core is out of reset           Ignored. Traffic and memory contents are not
                                                            touched, and ``bist_dout`` reads 0.
 Buffer write and release read on one bank in one cycle    The read goes first and the write waits one
@@ -225,9 +236,16 @@ Grid write from the smoother and grid read for a release  The read goes first an
 on one macro in one cycle                                 small queue. Not visible at the ports.
 A request accepted at the edge at which its domain's      The request is dropped with no response. The
 synchronized reset takes effect                           master must be reset together with the block.
-Input needs a buffer word or grid slot still owned by a   ``s_axis_tready`` is low until the release has
-release                                                    passed the word or ended. The beat is then
-                                                           taken, and nothing is lost.
+Input needs a buffer word or grid slot still owned by a   The beat waits, and ``s_axis_tready`` is low
+release                                                    once a second beat waits behind it, until the
+                                                           release has passed the word or ended. The
+                                                           ready is high again no later than the edge
+                                                           at which that release sends the element of
+                                                           the word's subcarrier (at a reference
+                                                           position, of the next position that it
+                                                           walks) or, for a grid slot, its last element
+                                                           where block 24 is sent. An element that is
+                                                           not sent gives no bound. Nothing is lost.
 ========================================================= ================================================
 
 BIST access
@@ -236,13 +254,17 @@ BIST access
 BIST works only while the core domain is held in reset (``rst_n`` low, after
 its synchronizer). ``bist_en`` is registered together with the core reset
 into a select that switches the macro inputs, so the switch happens only
-while the functional inputs are idle. From then on, every cycle with
-``bist_wen`` or ``bist_ren`` high performs one access on the macro named by
-``bist_sel``. The inputs are registered once before they reach the macro.
-A read strobe sampled at rising edge *t* of ``clk`` gives its data on
+while the functional inputs are idle. A ``bist_wen`` or ``bist_ren`` strobe
+performs one access on the macro named by ``bist_sel`` when it is sampled
+with ``bist_en`` high while the core domain is in reset after its
+synchronizer, which for ``rst_n`` at its minimum are edges −2 to 1
+(specification, section "Reset edges with clock gating"). The inputs are
+registered once before they reach the macro. A read strobe sampled at rising edge *t* of ``clk`` gives its data on
 ``bist_dout`` from edge *t* + 3 until the next read's data replaces it. A
 write and read strobe together write the word and return the new contents.
 Select code 7 accesses nothing: a write with it changes no macro, and a read
 with it returns 0 on ``bist_dout`` at edge *t* + 3. Every word of every
 macro can be written and read back (addresses 0 to 511, grids in bits 31:0).
-When BIST access ends, ``bist_dout`` returns to 0.
+A read whose data would come after access ends is dropped. ``bist_dout``
+is 0 from the first edge that samples ``bist_en`` low, or from edge 2 when the
+core reset ends.

@@ -309,13 +309,14 @@ hold all their words, and the reciprocal set of its closing symbol is
 stored, so that it never reads a reciprocal that its own symbol has not yet
 given. The reciprocal of block 24 comes last. With the back end waiting,
 ``m_axis_tready`` high and the closing symbol's beats back to back from its
-last pilot on, the element at subcarrier 0 of the release's first data
-symbol is offered exactly 42 ``clk`` cycles after the edge that accepts that
-last pilot, if its block is sent. The last pilot is at subcarrier 294 plus
-the larger offset, so 297, 298 or 299 for v\ :sub:`shift` mod 3 = 0, 1 or 2.
-For example, with v\ :sub:`shift` = 0 the last pilot comes two beats before
-the closing beat, so the first element leaves 40 cycles after the closing
-beat.
+last pilot on, if that last pilot is accepted at edge *E*, the element at
+walk position *i* (the release's data positions in order, from subcarrier 0
+of its first data symbol) is taken at edge *E* + 42 + *i*, if its block is
+sent. The last pilot is at subcarrier 294 plus the larger offset, so 297,
+298 or 299 for v\ :sub:`shift` mod 3 = 0, 1 or 2. For example, with
+v\ :sub:`shift` = 0 the last pilot comes two beats before the closing beat,
+so the first element is taken 40 edges after the edge that accepts the
+closing beat.
 
 Input sequence
 --------------
@@ -386,10 +387,10 @@ Symbol buffer       3     512 × 64     Slot *s* (0 to 4), subcarrier *k* in ban
 =================== ===== ============ ============================================
 
 A reference symbol takes the next grid slot in turn, and a stored symbol the
-next buffer slot in turn. A buffer write may enter a word only after the
-release that owns the word has passed it, and the smoother may start a
-reference symbol's slot only after the last release that uses the slot has
-ended. Either wait lowers ``s_axis_tready``. With ``m_axis_tready`` high and
+next buffer slot in turn, starting from slot 0 after ``rst_n``. A buffer
+write may enter a word only after the release that owns the word has passed
+it, and the smoother may start a reference symbol's slot only after the last
+release that uses the slot has ended. Either wait lowers ``s_axis_tready``. With ``m_axis_tready`` high and
 beats back to back in an unbroken sequence, the input is never held back.
 After a break, a symbol 0 that starts a subframe may wait for its grid slot
 until the releases decided before the break have ended.

@@ -379,8 +379,8 @@ Run           What it checks
               gate may pass an edge in the wait (specification, section "Drain"). In a
               reference symbol the weight gate of each of the eight recursions passes exactly
               one edge, and none in a data symbol (section "Enables"). Each of the 13 releases
-              offers its first element 42 cycles after the last pilot of its closing symbol
-              (section "Releases").
+              has its first element taken 42 edges after the edge that accepts the last pilot
+              of its closing symbol (section "Releases").
 ``test_mode`` ``test_mode`` at 1 and ``axil_rst_n`` low for its minimum, then a write presented
               in the first cycle after the reset, which is taken at the second ``axil_clk`` edge
               after it, where every register-file gate still passes the clock for its reset
@@ -856,9 +856,9 @@ its reset term, and only the load condition keeps the strobe.
 
 For ``recip_done`` the specification now says when a release starts
 (section "Releases"): once its grid slots are complete and the reciprocal set
-of its closing symbol is stored. That puts its first element 42 cycles after
-the closing symbol's last pilot when the back end waits, a figure that the
-chip can plan on. The mutant starts each release as soon as the grid slots
+of its closing symbol is stored. That has its first element taken 42 edges
+after the edge that accepts the closing symbol's last pilot when the back end
+waits, a figure that the chip can plan on. The mutant starts each release as soon as the grid slots
 are complete, 9 cycles before the last reciprocal. Its elements stay right
 only because a release reaches block *b* no earlier than 12 *b* cycles after
 it starts.
