@@ -934,7 +934,9 @@ Item                        115 MHz parts           122.88 MHz grade
 ``clk`` period              8.695 ns                8.138 ns
 ``axil_clk`` period         17.39 ns                16.276 ns
 Scan shift                  25 MHz on both          25 MHz on both
-Uncertainty, derates        0.26 ns setup, 0.05 ns hold, 5 % early and late
+Setup uncertainty           0.26 ns                 0.26 ns
+Hold uncertainty            0.05 ns                 0.05 ns
+Timing derates              5 % early and late      5 % early and late
 FFT input budget            3.5 ns                  3.5 ns
 LLR output budget           4.3 ns                  4.3 ns
 AXI4-Lite budget            9.6 ns                  9.6 ns
