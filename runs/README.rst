@@ -59,7 +59,8 @@ C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a 
 24    Grade sign-off, 29 passed,   +1.102 ns 0     +0.099 ns 6        0     1,169,100 um2  ``release_1_5.rst``
       record FAIL; abstract FAIL
 25    Grade with release 1.4's     +0.902 ns 0     +0.098 ns 11       0     1,169,622 um2  ``release_1_5.rst``
-      pins, routed (flow's figures)
+      pins, routed (flow's
+      figures)
 26    Grade sign-off PASS, own     +0.859 ns 0     +0.091 ns 11       0     1,169,622 um2  ``release_1_5.rst``
       check FAIL (read wire);
       stopped
@@ -72,6 +73,14 @@ C5    Compact, global route        +0.970 ns 0     n/a       11       n/a   n/a 
 29    ECO sign-off, PASS           +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_5.rst``
       (requirement's outline)
 29    ECO sign-off, PASS (compact  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_5.rst``
+      outline)
+30    Release 1.5 rebuild, cut     +1.107 ns 0     +0.073 ns n/a      0     1,162,717 um2  ``release_1_5_rebuild.rst``
+      off in the ECO sign-offs
+31    Sign-off, PASS, release 1.5  +1.107 ns 0     +0.073 ns 13       0     1,162,717 um2  ``release_1_5_rebuild.rst``
+      rebuilt (122.88 MHz grade)
+31    ECO sign-off, PASS           +1.181 ns 0     +0.072 ns 7        0     1,163,729 um2  ``release_1_5_rebuild.rst``
+      (requirement's outline)
+31    ECO sign-off, PASS (compact  +1.133 ns 0     +0.087 ns 17       0     1,150,495 um2  ``release_1_5_rebuild.rst``
       outline)
 ===== ============================ ========= ===== ========= ======== ===== ============== =====================
 
@@ -463,6 +472,17 @@ grade and both ECO layouts, whose figures equal run 23's. Its figures are the
 --release`` then passed on the grade (30 passed).
 ``layout_122m.png`` shows the grade's routed layout of runs 28 and 29 (equal
 DEF files) in the same way as ``layout.png``.
+
+Runs 30 and 31 rebuild release 1.5 after four unread layout settings and
+four unread tool-name variables were deleted, with ``make signoff`` and
+``--record`` in fresh clones. Run 30 (commit 10b5154) was cut off in the
+requirement outline's ECO sign-off when its machine was shut down, and its
+build folder went with it; its row gives the grade's sign-off figures as read
+from its log while it ran (its overflow was not read). Run 31 (commit 9150c11) exited 0 after 154 minutes
+with SIGNOFF PASS for all three layouts and ``signoff.csv`` unchanged, and
+its final DEF and netlists equal those that release 1.5's commit builds.
+``release_1_5_layouts.sha256`` holds the sums of its final DEF, netlist and
+abstract LEF of all five layouts.
 
 ``layout_compact.png`` shows the compact outline's routed layout of run 20
 in the same way as ``layout.png`` shows the requirement's (``make

@@ -44,22 +44,23 @@ section "Compact outline"). It starts at 65.3 % utilization and so departs
 from the 52 % of requirement 8 by design; the requirement's outline is the
 one that meets requirement 8 and the exit criteria.
 
-A clean `make signoff` with `--record` in a fresh clone (run 29 in
-[runs/](runs/README.rst)), started at commit decc4e9 and moved to commit
-4cac829 17 minutes in, before any sign-off (that commit recalibrates the
-grade's bad input of the fill timing's target test and changes two
-documents, and no file that builds a layout), rebuilt release 1.3's two
-layouts from synthesis, showed their final DEF and netlist equal to run
-21's, applied release 1.4's ECO to each, built the grade from release 1.4's
-sources and exited 0 after 168 minutes: the grade gave SIGNOFF PASS in both
-modes (29 passed) and each ECO layout SIGNOFF PASS (30 passed, the frozen
-check included), every own check passed and failed on its bad inputs, the
-extra DRC rules and the strict antenna check passed on all three, and the
-density rules failed only TopMetal2's global rule, which is listed as open.
-`signoff run --release` then passed on the grade (SIGNOFF PASS, 30 passed,
-the record included; 33 minutes, started once the grade's part of make
-signoff had ended, beside the compact outline's last checks). Every figure of the grade below comes from run 29; its record is
-[runs/release_1_5.rst](runs/release_1_5.rst).
+A clean `make signoff` with `--record` in a fresh clone of commit 9150c11
+(run 31 in [runs/](runs/README.rst)) rebuilt release 1.3's two layouts from
+synthesis, showed their final DEF and netlist equal to run 21's, applied
+release 1.4's ECO to each, built the grade from release 1.4's sources and
+exited 0 after 154 minutes: the grade gave SIGNOFF PASS in both modes (29
+passed) and each ECO layout SIGNOFF PASS (30 passed, the frozen check
+included), with every recorded figure equal to release 1.5's (run 29), every
+own check passed and failed on its bad inputs, the extra DRC rules and the
+strict antenna check passed on all three, and the density rules failed only
+TopMetal2's global rule, which is listed as open. The final DEF, netlist
+and abstract of all five layouts equal those that commit 4cac829
+(release 1.5) builds. `signoff run --release`
+then passed on the grade (SIGNOFF PASS, 30 passed, the record included;
+37 minutes, run alone). Every figure of the grade below comes from
+run 29, which run 31 reproduced; their records are
+[runs/release_1_5.rst](runs/release_1_5.rst) and
+[runs/release_1_5_rebuild.rst](runs/release_1_5_rebuild.rst).
 
 | Target (specification) | Release 1.4, requirement's outline | Release 1.4, compact outline | Release 1.5, 122.88 MHz grade | Source |
 | --- | --- | --- | --- | --- |
@@ -133,7 +134,11 @@ target.
 
 ## Releases
 
-Release 1.5 is commit 4cac829 (run 29 built and signed off all three layouts with it). Later commits add
+Release 1.5 is commit 4cac829 (run 29 built and signed off all three layouts with it). Commit 9150c11
+builds the same five layouts (run 31, with sign-off again): since 4cac829 the layout settings lost four
+Metal5 core-mesh values and the make include four tool-name variables, none of which any stage read. The
+release 1.4 ECO scripts still build the ECO layouts from their bases in `make signoff`, so none of them
+became unneeded. Besides those, the commits after 4cac829 add
 the run records, documents, the generators of the release record's tables,
 and the idle report's count of a subframe's cycles at the layout's clock,
 which changes the grade's printed average at the air interface's rate from
@@ -238,10 +243,10 @@ with both resets held, without a target), the timing with the fill at the
 layout's targets, and for the grade the path classes and the read offsets.
 It lists the worst setup and hold endpoints. Beside the flows it runs the
 proof of the mutant that changes no output and its bad input. It runs
-outside CI. In run 29 it took 168 minutes on 8
-threads: the flows and views (24 minutes), then the grade's sign-off and
-checks (52 minutes), the requirement outline's ECO layout (53) and the
-compact outline's (39), one after the other, since two sign-offs at once
+outside CI. In run 31 it took 154 minutes on 8
+threads: the flows and views (17 minutes), then the grade's sign-off and
+checks (45 minutes), the requirement outline's ECO layout (50) and the
+compact outline's (42), one after the other, since two sign-offs at once
 with their extra DRC rules needed more than the machine's 47 GB (run 20).
 
 | Target | Result |
