@@ -207,7 +207,7 @@ function checks on them, the patched testbenches' 18 bad inputs, the
 register block's patched unit testbench with its 9 bad inputs and the bad
 input of the ECO's change derivation), and the 122.88 MHz grade through
 placement with its design description's check and bad input, the CI gate,
-the floorplan check with its bad inputs and the early sign-off. Its 15 steps took 15 minutes from a clean clone of commit 81a41cb with an
+the floorplan check with its bad inputs and the early sign-off. Its 15 steps took 16 minutes from a clean clone of commit 7fcc4de with an
 empty home folder (later commits change documents and run records only).
 
 Every layout target takes `OUTLINE=requirement` (the default) or
